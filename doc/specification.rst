@@ -435,7 +435,8 @@ Solver schedule
 ---------------
 
 The solver's schedule does not depend on the data, so a one-tile field
-measures the worst case.
+measures the worst case. Every region takes the same 71 steps, including a
+region with no write-back, whose plane is written as zero.
 
 .. list-table::
    :header-rows: 1
@@ -447,20 +448,41 @@ measures the worst case.
      - last tile's write-back and flush
      - about 40
    * - plane fits
-     - 48 regions: ten reads, the fit on one pipelined multiplier with two
-       reciprocals, two writes
-     - 48 x 80 = 3,840 at most
+     - 48 regions: five reads of both banks, the fit on one multiplier, one
+       plane write
+     - 48 x 71 = 3,408
    * - pads
      - 512 records, two cycles each: record and reference entry, then the
-       region's plane, with the record cleared behind
-     - 1,024 plus the pipeline
+       record cleared behind while the region's plane is read
+     - 1,024 plus 14 of pipeline
    * - total against the 6,000-cycle limit
      -
-     - about 4,950
+     - about 4,500
 
-The pad phase emits one verdict per enabled entry. When the verdict stream
-stalls, the solver stalls with it. ``STATUS.REF_FREE`` is set from the end of
-the pad phase to the next field close.
+The fit runs on one 66 x 34-bit signed multiplier whose carry-save result is
+resolved and then added into a 136-bit accumulator, four cycles from issue
+to accumulator. A 64 x 64-bit product takes two passes (the low digit
+unsigned, the high digit signed, weighted by 2^32), so the five ``U`` terms
+take 20 passes, ``D``, ``A`` and ``B`` six, ``A R`` and ``B R`` two, ``Q`` two
+and ``Q Rn`` four, with ``Q`` cut into 32-bit digits. Both reciprocals come
+from one radix-4 divider in 17 cycles; ``Rn`` is divided while the ``U``
+terms are summed. ``s1``, ``s2``, ``t`` and ``u`` come from leading-one
+detection on registered magnitudes, and one shifter with a clamp stage gives
+``a``, ``b`` and ``c``. In the pad phase the same multiplier forms ``a Sx``
+and ``b Sy`` on top of ``c n`` from a small multiplier, and a second small
+multiplier scales ``raw`` by ``VSCALE``.
+
+The pad phase emits one verdict per enabled entry. A verdict is held until
+the next enabled entry or the end of the field, which decides its
+``m_ver_tlast``. Records are issued only while the eight-entry verdict queue
+has room for every record in flight, so when the verdict stream stalls, the
+solver stalls with it. ``STATUS.REF_FREE`` is set from the last record read
+to the next field close.
+
+A field whose last tile is aborted can close while the solver still works on
+the field before it. The solver queues up to four field closes with their
+``VSCALE`` copy, incomplete and dropped flags and region flags, and solves them
+in order.
 
 After every core reset the solver sweeps all 512 addresses, writing zero to
 P0, P1 and the reference bank in 512 cycles. Stale sums left by a reset in

@@ -259,7 +259,8 @@ module hmc #(
 
   // SOLVER AND VERDICT OUTPUT
   logic        ref_free;
-  logic        field_done;
+  logic        field_done;                // a field with no enabled entry
+  logic        field_finished;            // its last verdict accepted, or field_done
   logic        solver_mom_enable;
   logic        solver_mom_write;
   logic [7:0]  solver_mom_addr;
@@ -322,6 +323,8 @@ module hmc #(
     .ver_last(ver_last),
     .ver_ready(ver_ready)
   );
+
+  assign field_finished = field_done || (m_ver_tvalid && m_ver_tready && m_ver_tlast);
 
   hmc_verdict_out u_verdict_out (
     .clk(clk),
@@ -473,7 +476,8 @@ module hmc #(
     .solver_busy(solver_busy),
     .sweep_busy(sweep_busy),
     .discarding(discarding),
-    .field_done(field_done),
+    .field_done(field_finished),
+    .field_close(tile_end && tile_end_last),
     .drop_count(drop_count),
     .frame_error(frame_error),
     .ref_req(ref_req),

@@ -30,6 +30,7 @@ module hmc_regs #(
   input  logic        sweep_busy,
   input  logic        discarding,
   input  logic        field_done,
+  input  logic        field_close,   // pulse at each field close
   input  logic [$clog2(LANES+1)-1:0] drop_count,
   input  logic        frame_error,
 
@@ -139,7 +140,7 @@ module hmc_regs #(
       drops <= '0;
       frame_errors <= '0;
     end else begin
-      if (field_done) begin
+      if (field_close) begin
         fields <= fields + 16'd1;
       end
       drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
