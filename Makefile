@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/hmc.toml
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all cases model-test solver-test bench mutants coverage ci ci-flow signoff clean
+.PHONY: all cases model-test bench mutants coverage ci ci-flow signoff clean
 
 all: place
 
@@ -29,7 +29,7 @@ signoff: cases final
 # CONTINUOUS INTEGRATION
 # Sign-off exits 0 on PASS, PARTIAL and OPEN (misses listed as pending) and 1
 # on any other failure, which stops CI.
-ci: model-test solver-test cases
+ci: model-test unit solver-test cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 
 # The flow through placement joins ci once the RTL elaborates.
@@ -44,6 +44,7 @@ clean:
 
 -include flow/flow.mk
 include tests/solver/solver.mk
+include tests/unit/unit.mk
 
 # FOUR-STATE RESET CHECK
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -39,6 +39,10 @@ KIND_WAIT_VERDICTS = 0x04
 KIND_CORE_RESET = 0x05
 KIND_AXIL_RESET = 0x06
 KIND_WRITE_ERROR = 0x07
+KIND_READ_CORE_RESET = 0x08      # read held in flight across a core reset
+KIND_WRITE_AXIL_RESET = 0x09     # write held in flight across an AXI4-Lite reset
+
+IN_FLIGHT_MARGIN = 64            # cycles the access must still wait when its reset acts
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 
@@ -185,6 +189,7 @@ class Timing:
     fit: int = 3840              # plane fits of all regions
     record: int = 2              # cycles per pad record
     verdict: int = 6             # record read to verdict at the port
+    cut: int = 32                # access taken to reset asserted, for accesses held in flight
 
 
 NOMINAL = Timing()
@@ -197,6 +202,7 @@ class Verdict:
     word: int
     last: bool
     time: int
+    optional: bool = False       # from a field whose solve a core reset cut short
 
 
 class _Job:
@@ -251,13 +257,16 @@ class Hmc:
         self.verdicts = []
         self.field_verdicts = []     # verdict count of every solved field
         self.jobs = []
+        self.time = 0
         self.core_reset(0)
 
     # resets
 
     def core_reset(self, time):
-        if any(not job.done for job in self.jobs):
-            raise ModelError("core reset at %d while the solver is busy" % time)
+        self.advance(time)
+        for job in self.jobs:
+            if not job.done:
+                self._cut(job, time)
         self.time = time
         self.run = False
         self.irq_status = 0
@@ -319,6 +328,27 @@ class Hmc:
             job.field_done = True
             self.irq_status |= IRQ_FIELD_DONE
         job.done = job.freed and job.field_done
+
+    def _cut(self, job, time):
+        # List every verdict the field would have given and mark them all
+        # optional, since how many reach the port before the reset depends on
+        # back-pressure. None may follow the reset, so a wait passes over them.
+        while job.next < PADS:
+            entry = self.ref[job.next]
+            if entry >> 63:
+                record = job.records[job.next]
+                volume = pad_volume(record, job.planes[record.region], job.vscale)
+                word = verdict_word(job.next, record, volume, entry, job.incomplete, job.dropped)
+                self.verdicts.append(Verdict(word, False, time))
+            job.next += 1
+        emitted = self.verdicts[job.first_verdict:]
+        if job.finish is None:
+            if emitted:
+                emitted[-1].last = True
+            self.field_verdicts.append(len(emitted))
+        for verdict in emitted:
+            verdict.optional = True
+            verdict.time = min(verdict.time, time)
 
     def solver_busy(self, time):
         return any(job.start <= time < job.pad_end for job in self.jobs)
@@ -586,6 +616,7 @@ class Op:
 @dataclasses.dataclass
 class Outcome:
     verdicts: list        # (word, last) in order
+    optional: list        # per verdict: may be missing, since a core reset cut its field
     field_verdicts: list
     reads: dict           # op index to the value read
     responses: dict       # op index to OKAY or SLVERR
@@ -630,8 +661,12 @@ class _Feed:
         self.count(len(self.beats))
 
 
-def run(beats, ops, lanes=LANES, timing=NOMINAL):
-    """Plays beats (tdata, tuser, tlast) and host operations as the bench does."""
+def run(beats, ops, lanes=LANES, timing=NOMINAL, strict=True):
+    """Plays beats (tdata, tuser, tlast) and host operations as the bench does.
+
+    With strict false, an access meant to be in flight at its reset may be
+    served before it, which a first pass without verdict waits needs.
+    """
     hmc = Hmc(lanes, timing)
     feed = _Feed(hmc, beats)
     reads = {}
@@ -672,9 +707,43 @@ def run(beats, ops, lanes=LANES, timing=NOMINAL):
             done = issue + timing.reset_hold + timing.reset_sync
             continue
 
+        if op.kind in (KIND_READ_CORE_RESET, KIND_WRITE_AXIL_RESET):
+            taken = issue + timing.host_latency
+            feed.until(taken)
+            hmc.advance(taken)
+            served = hmc.ref_port_time(taken) if op.address & REF_BASE else taken
+            effect = taken + timing.cut + timing.reset_sync
+            if strict and served < effect + IN_FLIGHT_MARGIN:
+                raise ModelError("op %d: the access is served at %d, before its reset at %d"
+                                 % (number, served, effect))
+            if op.kind == KIND_READ_CORE_RESET:
+                if not op.address & REF_BASE:
+                    raise ModelError("op %d: only a reference read waits across a core reset" % number)
+                feed.until(effect)
+                hmc.advance(effect)
+                hmc.core_reset(effect)
+                served = hmc.ref_port_time(effect + timing.reset_hold)
+                feed.until(served)
+                reads[number] = hmc.read(op.address, served)
+                done = served + timing.host_response
+            else:
+                if not op.address & REF_BASE or not op.address & 4:
+                    raise ModelError("op %d: only a high-half write waits across an AXI4-Lite reset"
+                                     % number)
+                # The core completes the write and drops its response.
+                feed.until(served)
+                responses[number] = hmc.write(op.address, op.data, op.strobe, served)
+                hmc.axil_reset(served)
+                done = effect + timing.reset_hold
+            continue
+
         effect = issue + timing.host_latency
         feed.until(effect)
-        if op.address & REF_BASE:
+        # A full-strobe low-half write only fills the staging register, so it
+        # does not wait for the bank.
+        staging = (op.kind == KIND_WRITE and op.address & REF_BASE and not op.address & 4
+                   and op.strobe == 0xF)
+        if op.address & REF_BASE and not staging:
             hmc.advance(effect)
             effect = hmc.ref_port_time(effect)
             feed.until(effect)
@@ -689,4 +758,6 @@ def run(beats, ops, lanes=LANES, timing=NOMINAL):
     feed.drain()
     hmc.advance(NEVER - 1)
     verdicts = [(verdict.word, verdict.last) for verdict in hmc.verdicts]
-    return Outcome(verdicts, list(hmc.field_verdicts), reads, responses, feed.next, feed.time, hmc)
+    optional = [verdict.optional for verdict in hmc.verdicts]
+    return Outcome(verdicts, optional, list(hmc.field_verdicts), reads, responses, feed.next, feed.time,
+                   hmc)

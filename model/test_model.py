@@ -267,6 +267,57 @@ def test_framing_error_marks_field_incomplete():
     assert final_values(outcome, ops) == [2, 0, 1, 0xB]
 
 
+def test_core_reset_cuts_a_solve():
+    pads = [(5, 1010, 2005, 8, 6), (300, 1030, 2020, 6, 6)]
+    beats = tile_beats(1000, 2000, 3, True, pads, seed=14)
+    entries = [(5, 0, 1 << 30), (300, 0, 1 << 30)]
+    clean = hm.run(beats, setup_ops(entries))
+
+    # The reset lands after the first verdict, with record 300 still unread, and
+    # the second tile is cut short with it.
+    ops = setup_ops(entries)
+    ops.append(hm.Op(hm.KIND_WAIT_VERDICTS, len(beats), data=1))
+    ops.append(hm.Op(hm.KIND_READ_CORE_RESET, len(beats), hm.REF_BASE + 8 * 300 + 4))
+    cut = len(ops) - 1
+    ops += setup_ops(entries)
+    outcome = hm.run(beats + beats + beats, ops)
+    assert outcome.reads[cut] == 0
+    assert outcome.optional == [True, True, False, False]
+    assert outcome.verdicts[:2] == clean.verdicts
+    assert outcome.verdicts[2:] == clean.verdicts
+    assert outcome.field_verdicts == [2, 2]
+
+    hmc = hm.Hmc()
+    hmc.write(hm.ADDR_CTRL, 1, 0xF, 600)
+    for entry in (5, 300):
+        hmc.write(hm.REF_BASE + 8 * entry, 0, 0xF, 600)
+        hmc.write(hm.REF_BASE + 8 * entry + 4, 1 << 31 | 1 << 30, 0xF, 600)
+    for number, (tdata, tuser, tlast) in enumerate(beats):
+        hmc.beat(tdata, tuser, tlast, 700 + number)
+    pad_start = hmc.jobs[0].pad_start
+    hmc.advance(pad_start + 100)
+    assert len(hmc.verdicts) == 1 and hmc.solver_busy(pad_start + 100)
+    hmc.core_reset(pad_start + 100)
+    assert hmc.idle() and all(verdict.optional for verdict in hmc.verdicts)
+    hmc.advance(hm.NEVER - 1)
+    assert len(hmc.verdicts) == 2 and hmc.verdicts[-1].last
+
+
+def test_axil_reset_keeps_a_taken_write():
+    pads = [(5, 1010, 2005, 8, 6)]
+    beats = tile_beats(1000, 2000, 3, True, pads, seed=15)
+    ops = setup_ops([(5, 0, 1 << 30), (400, 0, 1 << 30)])
+    ops.append(hm.Op(hm.KIND_WRITE, len(beats), hm.REF_BASE + 8 * 9, 77))
+    ops.append(hm.Op(hm.KIND_WAIT_VERDICTS, len(beats), data=1))
+    ops.append(hm.Op(hm.KIND_WRITE_AXIL_RESET, len(beats), hm.REF_BASE + 8 * 9 + 4, 1 << 31 | 88))
+    ops.append(hm.Op(hm.KIND_READ, len(beats), hm.REF_BASE + 8 * 9 + 4))
+    outcome = hm.run(beats + beats, ops)
+    assert outcome.responses[len(ops) - 2] == hm.OKAY
+    assert outcome.reads[len(ops) - 1] == 1 << 31 | 88
+    assert outcome.model.ref[9] == (1 << 31 | 88) << 32 | 77
+    assert not any(outcome.optional)
+
+
 def test_reference_staging():
     hmc = hm.Hmc()
     entry = hm.REF_BASE + 8 * 12
@@ -325,8 +376,8 @@ if __name__ == "__main__":
             try:
                 function()
                 print("pass  %s" % name)
-            except AssertionError as error:
+            except Exception as error:
                 failures += 1
-                print("FAIL  %s %s" % (name, error))
+                print("FAIL  %s %s: %s" % (name, type(error).__name__, error))
     print("%d failed" % failures)
     sys.exit(1 if failures else 0)

@@ -40,12 +40,17 @@ module hmc_moments #(
   localparam int SECOND_WIDTH = 36;
   localparam int THIRD_WIDTH = 48;
   localparam int SCALE = 12;                     // conversion steps, one per origin bit
+  localparam int WORDS = 5;
+  localparam int LIMBS = 4;
 
-  // Steps count from the token, which may come with the last beat. The first read is timed so
-  // that each addend limb is picked after that limb of its sum has settled.
-  localparam logic [5:0] STEP_CONVERT = 6'd3;     // z sum settled
+  // Steps count from the token, which may come with the last beat. Conversion starts once the
+  // z sum has settled. Word i is read at STEP_READ + 4i, its limbs are picked from the sums two
+  // to five cycles later, after each limb of the third-order sums has settled, and it is written
+  // at STEP_READ + 4i + 7. Reads and writes never meet on the port.
+  localparam logic [5:0] STEP_CONVERT = 6'd3;
   localparam logic [5:0] STEP_READ = STEP_CONVERT + 6'(SCALE) - 6'd1;
-  localparam logic [5:0] STEP_END = STEP_READ + 6'd22;
+  localparam logic [5:0] STEP_WRITE = STEP_READ + 6'd7;
+  localparam logic [5:0] STEP_END = STEP_WRITE + 6'(4 * (WORDS - 1));
 
   // The region comes with the token.
   logic unused;
@@ -93,63 +98,76 @@ module hmc_moments #(
   endfunction
 
   // INPUT REGISTER
+  // Pixels that are not valid bare-board pixels enter as zeros, so every later stage adds
+  // without a valid gate.
   logic                   in_valid;
   logic [8:0]             in_index;
-  logic [LANES-1:0]       in_bare;
   logic [LANES-1:0][23:0] in_z;
+  logic [2:0]             in_count;              // bare pixels in the beat
+  logic [3:0]             in_lane_sum;           // lane numbers of the bare pixels
+  logic [4:0]             in_lane_square_sum;
+
+  logic [2:0] bare_count;
+  logic [3:0] lane_sum;
+  logic [4:0] lane_square_sum;
+
+  always_comb begin
+    bare_count = '0;
+    lane_sum = '0;
+    lane_square_sum = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (phase_valid && phase_bare[lane]) begin
+        bare_count = bare_count + 3'd1;
+        lane_sum = lane_sum + 4'(lane);
+        lane_square_sum = lane_square_sum + 5'(lane * lane);
+      end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_index <= '0;
-      in_bare <= '0;
       in_z <= '0;
+      in_count <= '0;
+      in_lane_sum <= '0;
+      in_lane_square_sum <= '0;
     end else begin
       in_valid <= phase_valid;
       in_index <= phase_index;
-      in_bare <= phase_bare;
-      in_z <= phase_z;
+      for (int lane = 0; lane < LANES; lane++)
+        in_z[lane] <= phase_valid && phase_bare[lane] ? phase_z[24*lane +: 24] : '0;
+      in_count <= bare_count;
+      in_lane_sum <= lane_sum;
+      in_lane_square_sum <= lane_square_sum;
     end
   end
 
   // BEAT SUMS
-  logic [2:0]  bare_count;
-  logic [3:0]  lane_sum;                         // lane numbers of the bare pixels
-  logic [4:0]  lane_square_sum;
   logic [7:0]  column_sum;
   logic [13:0] square_sum;
   logic [25:0] z_beat;
   logic [26:0] z_weighted;                       // minus the lane-weighted z sum
 
   always_comb begin
-    bare_count = '0;
-    lane_sum = '0;
-    lane_square_sum = '0;
     z_beat = '0;
     z_weighted = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (in_bare[lane]) begin
-        bare_count = bare_count + 3'd1;
-        lane_sum = lane_sum + 4'(lane);
-        lane_square_sum = lane_square_sum + 5'(lane * lane);
-        z_beat = z_beat + 26'($signed(in_z[lane]));
-        z_weighted = z_weighted - 27'($signed(in_z[lane]) * lane);
-      end
+      z_beat = z_beat + 26'($signed(in_z[lane]));
+      z_weighted = z_weighted - 27'($signed(in_z[lane]) * lane);
     end
-    column_sum = 8'(LANES) * 8'(in_index[3:0]) * 8'(bare_count) + 8'(lane_sum);
-    square_sum = 14'(LANES * LANES) * 14'(in_index[3:0] * in_index[3:0]) * 14'(bare_count)
-               + 14'(2 * LANES) * 14'(in_index[3:0]) * 14'(lane_sum) + 14'(lane_square_sum);
+    column_sum = 8'(LANES) * 8'(in_index[3:0]) * 8'(in_count) + 8'(in_lane_sum);
+    square_sum = 14'(LANES * LANES) * 14'(in_index[3:0] * in_index[3:0]) * 14'(in_count)
+               + 14'(2 * LANES) * 14'(in_index[3:0]) * 14'(in_lane_sum) + 14'(in_lane_square_sum);
   end
 
   logic [14:0] x_part;
   logic [14:0] y_part;
 
-  assign x_part = times_count(bare_count, origin_x, origin_x3);
-  assign y_part = times_count(bare_count, origin_y, origin_y3);
+  assign x_part = times_count(in_count, origin_x, origin_x3);
+  assign y_part = times_count(in_count, origin_y, origin_y3);
 
-  logic        beat_valid;
-  logic        beat_first;
   logic        row_start;                        // valid beat in column 0
+  logic        row_rest;                         // valid beat in a later column
   logic [2:0]  beat_count;
   logic [15:0] beat_x;
   logic [15:0] beat_u;
@@ -160,9 +178,8 @@ module hmc_moments #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_first <= 1'b0;
       row_start <= 1'b0;
+      row_rest <= 1'b0;
       beat_count <= '0;
       beat_x <= '0;
       beat_u <= '0;
@@ -171,13 +188,12 @@ module hmc_moments #(
       beat_z <= '0;
       beat_z_weighted <= '0;
     end else begin
-      beat_valid <= in_valid;
-      beat_first <= in_index[3:0] == 4'd0;
       row_start <= in_valid && in_index[3:0] == 4'd0;
-      beat_count <= bare_count;
+      row_rest <= in_valid && in_index[3:0] != 4'd0;
+      beat_count <= in_count;
       beat_x <= 16'(x_part) + 16'(column_sum);
       beat_u <= 16'(x_part) + 16'({column_sum, 1'b0});
-      beat_y <= 16'(y_part) + 16'(bare_count * in_index[8:4]);
+      beat_y <= 16'(y_part) + 16'(in_count * in_index[8:4]);
       beat_square <= square_sum;
       beat_z <= z_beat;
       beat_z_weighted <= z_weighted;
@@ -195,27 +211,14 @@ module hmc_moments #(
   logic        close_pending;
   logic        tile_open;
   logic [47:0] written;
-  logic [11:0] coef_x;                           // origin x
-  logic [11:0] coef_xz;                          // origin x + 15 * LANES
-  logic [11:0] coef_y;                           // origin y + 31
+  logic [11:0] tile_origin_x;
+  logic [11:0] tile_origin_y;
 
   logic seq_start;
   logic seq_end;
-  logic converting;                              // registered step decodes
-  logic clear_sums;
 
   assign seq_start = tile_end && !seq_active;
   assign seq_end = seq_active && step == STEP_END;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      converting <= 1'b0;
-      clear_sums <= 1'b0;
-    end else begin
-      converting <= seq_active && step >= STEP_CONVERT - 6'd1 && step < STEP_CONVERT + 6'(SCALE) - 6'd1;
-      clear_sums <= seq_active && step == STEP_END - 6'd1;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,9 +233,8 @@ module hmc_moments #(
       tile_open <= 1'b0;
       written <= '0;
       moments_field_done <= 1'b0;
-      coef_x <= '0;
-      coef_xz <= '0;
-      coef_y <= '0;
+      tile_origin_x <= '0;
+      tile_origin_y <= '0;
     end else begin
       moments_field_done <= 1'b0;
       if (moments_field_done)
@@ -248,18 +250,12 @@ module hmc_moments #(
         base_addr <= 8'({tile_end_region, 2'b00}) + 8'(tile_end_region);
         first_write <= !written[tile_end_region] || moments_field_done;
         tile_open <= 1'b0;
-        coef_x <= tile_end_origin_x;
-        coef_xz <= tile_end_origin_x + 12'(15 * LANES);
-        coef_y <= tile_end_origin_y + 12'd31;
+        tile_origin_x <= tile_end_origin_x;
+        tile_origin_y <= tile_end_origin_y;
       end else if (seq_active) begin
         step <= step + 6'd1;
         if (tile_end && tile_end_last)
           close_pending <= 1'b1;
-        if (converting) begin
-          coef_x <= coef_x >> 1;
-          coef_xz <= coef_xz >> 1;
-          coef_y <= coef_y >> 1;
-        end
         if (seq_end) begin
           seq_active <= 1'b0;
           close_pending <= 1'b0;
@@ -285,6 +281,84 @@ module hmc_moments #(
   assert property (@(posedge clk) !(tile_end && tile_end_ok && seq_active));
   assert property (@(posedge clk) !(phase_valid && seq_active));
 
+  // CONVERSION CONTROLS
+  // The coefficients are loaded just before conversion and shift every cycle, so they are zero
+  // outside it and gate the conversion terms on their own. Origin y + 31 selects three sums, so
+  // it is held three times. The yy copy is held inverted and the yz copy is loaded a cycle early
+  // and one bit wider, so that synthesis cannot merge the three into one register with a fanout
+  // of 150.
+  logic        coef_load;
+  logic        coef_early;
+  logic [11:0] coef_x;                           // origin x
+  logic [11:0] coef_xz;                          // origin x + 15 * LANES
+  logic [11:0] coef_y;                           // origin y + 31, for xy
+  logic [11:0] coef_yy_n;                        // inverted, for yy
+  logic [12:0] coef_yz;                          // one bit wider and loaded early, for yz
+  logic [11:0] origin_y31;
+
+  assign coef_early = seq_active && step == STEP_CONVERT - 6'd2;
+  assign coef_load = seq_active && step == STEP_CONVERT - 6'd1;
+  assign origin_y31 = tile_origin_y + 12'd31;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_x <= '0;
+      coef_xz <= '0;
+      coef_y <= '0;
+      coef_yy_n <= '1;
+      coef_yz <= '0;
+    end else begin
+      coef_x <= coef_load ? tile_origin_x : coef_x >> 1;
+      coef_xz <= coef_load ? tile_origin_x + 12'(15 * LANES) : coef_xz >> 1;
+      coef_y <= coef_load ? origin_y31 : coef_y >> 1;
+      coef_yy_n <= coef_load ? ~origin_y31 : {1'b1, coef_yy_n[11:1]};
+      coef_yz <= coef_early ? {origin_y31, 1'b0} : coef_yz >> 1;
+    end
+  end
+
+  logic take_x;
+  logic take_xz;
+  logic take_xy;
+  logic take_yy;
+  logic take_yz;
+
+  assign take_x = coef_x[0];
+  assign take_xz = coef_xz[0];
+  assign take_xy = coef_y[0];
+  assign take_yy = !coef_yy_n[0];
+  assign take_yz = coef_yz[0];
+
+  // Each sum group has its own shift window and clear pulse. Every copy depends on its own
+  // state, so that synthesis keeps the copies apart and no control net fans out to the whole
+  // datapath.
+  localparam int GROUPS = 10;
+  localparam int G_COUNT = 0;
+  localparam int G_U = 1;
+  localparam int G_X = 2;
+  localparam int G_Y = 3;
+  localparam int G_Z = 4;
+  localparam int G_ROW = 5;
+  localparam int G_XX = 6;
+  localparam int G_XY = 7;
+  localparam int G_YY = 8;
+  localparam int G_XZ = 9;
+
+  logic [GROUPS:0] clear;                        // group G_XZ + 1 is the yz sum
+  logic [3:0]      shifting;                     // u, x, y and z sums double in conversion
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= '0;
+      shifting <= '0;
+    end else begin
+      for (int group = 0; group <= GROUPS; group++)
+        clear[group] <= !clear[group] && seq_active && step == STEP_END - 6'd1;
+      for (int group = 0; group < 4; group++)
+        shifting[group] <= shifting[group] ? step != STEP_CONVERT + 6'(SCALE) - 6'd1
+                                           : coef_load;
+    end
+  end
+
   // FIRST-ORDER SUMS
   logic [COUNT_WIDTH-1:0]   count_sum;
   logic [U_WIDTH+SCALE-1:0] u_sum;               // x sum plus column sum, shifted in conversion
@@ -297,20 +371,29 @@ module hmc_moments #(
       u_sum <= '0;
       x_sum <= '0;
       y_sum <= '0;
-    end else if (clear_sums) begin
-      count_sum <= '0;
-      u_sum <= '0;
-      x_sum <= '0;
-      y_sum <= '0;
-    end else if (converting) begin
-      u_sum <= u_sum << 1;
-      x_sum <= x_sum << 1;
-      y_sum <= y_sum << 1;
-    end else if (beat_valid) begin
-      count_sum <= count_sum + COUNT_WIDTH'(beat_count);
-      u_sum[U_WIDTH-1:0] <= u_sum[U_WIDTH-1:0] + U_WIDTH'(beat_u);
-      x_sum[X_WIDTH-1:0] <= x_sum[X_WIDTH-1:0] + X_WIDTH'(beat_x);
-      y_sum[X_WIDTH-1:0] <= y_sum[X_WIDTH-1:0] + X_WIDTH'(beat_y);
+    end else begin
+      if (clear[G_COUNT])
+        count_sum <= '0;
+      else
+        count_sum <= count_sum + COUNT_WIDTH'(beat_count);
+      if (clear[G_U])
+        u_sum <= '0;
+      else if (shifting[0])
+        u_sum <= u_sum << 1;
+      else
+        u_sum[U_WIDTH-1:0] <= u_sum[U_WIDTH-1:0] + U_WIDTH'(beat_u);
+      if (clear[G_X])
+        x_sum <= '0;
+      else if (shifting[1])
+        x_sum <= x_sum << 1;
+      else
+        x_sum[X_WIDTH-1:0] <= x_sum[X_WIDTH-1:0] + X_WIDTH'(beat_x);
+      if (clear[G_Y])
+        y_sum <= '0;
+      else if (shifting[2])
+        y_sum <= y_sum << 1;
+      else
+        y_sum[X_WIDTH-1:0] <= y_sum[X_WIDTH-1:0] + X_WIDTH'(beat_y);
     end
   end
 
@@ -325,17 +408,17 @@ module hmc_moments #(
   logic [2:0][ROW_WIDTH-1:0] row_terms;
 
   always_comb begin
-    z_terms[0] = beat_valid ? Z_SHIFTED'($signed(beat_z)) : '0;
+    z_terms[0] = Z_SHIFTED'($signed(beat_z));
     for (int bit_index = 0; bit_index < 3; bit_index++)
-      row_terms[bit_index] = beat_valid && LANES[bit_index] ? ROW_WIDTH'($signed(beat_z)) << bit_index : '0;
+      row_terms[bit_index] = LANES[bit_index] ? ROW_WIDTH'($signed(beat_z)) << bit_index : '0;
   end
 
   hmc_moments_acc #(.WIDTH(Z_SHIFTED), .LIMB(24), .TERMS(1)) u_z_sum (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .clear    (clear_sums),
+    .clear    (clear[G_Z]),
     .restart  (1'b0),
-    .shift    (converting),
+    .shift    (shifting[3]),
     .terms    (z_terms),
     .carry_in (2'd0),
     .value    (z_value),
@@ -346,7 +429,7 @@ module hmc_moments #(
   hmc_moments_acc #(.WIDTH(ROW_WIDTH), .LIMB(17), .TERMS(3)) u_row_sum (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .clear    (clear_sums),
+    .clear    (clear[G_ROW]),
     .restart  (row_start),
     .shift    (1'b0),
     .terms    (row_terms),
@@ -358,41 +441,23 @@ module hmc_moments #(
   // SECOND- AND THIRD-ORDER SUMS
   // The y-weighted sums collect each row's starting value, and xz the row prefix before each beat
   // less the lane-weighted z. Conversion subtracts origin y + 31 (x + 15 * LANES for xz) times the
-  // first-order sum, so these four hold the negated field sums for the second bank.
+  // first-order sum, so these four hold the negated field sums for the second bank. No beat
+  // arrives during conversion, so the beat and conversion terms simply combine.
   logic [0:0][SECOND_WIDTH-1:0] xx_terms;
   logic [0:0][SECOND_WIDTH-1:0] xy_terms;
   logic [0:0][SECOND_WIDTH-1:0] yy_terms;
   logic [2:0][THIRD_WIDTH-1:0]  xz_terms;
   logic [1:0][THIRD_WIDTH-1:0]  yz_terms;
-  logic [1:0]                   xz_carry_in;
-  logic [1:0]                   y_carry_in;
 
   always_comb begin
-    xx_terms = '0;
-    xy_terms = '0;
-    yy_terms = '0;
-    xz_terms = '0;
-    yz_terms = '0;
-    xz_carry_in = '0;
-    y_carry_in = '0;
-    if (converting) begin
-      xx_terms[0] = coef_x[0] ? SECOND_WIDTH'(u_sum) : '0;
-      xy_terms[0] = coef_y[0] ? ~SECOND_WIDTH'(x_sum) : '0;
-      yy_terms[0] = coef_y[0] ? ~SECOND_WIDTH'(y_sum) : '0;
-      xz_terms[0] = coef_xz[0] ? ~THIRD_WIDTH'($signed(z_value)) : '0;
-      yz_terms[0] = coef_y[0] ? ~THIRD_WIDTH'($signed(z_value)) : '0;
-      xz_carry_in = 2'(coef_xz[0]);
-      y_carry_in = 2'(coef_y[0]);
-    end else if (beat_valid) begin
-      xx_terms[0] = SECOND_WIDTH'(beat_square);
-      xy_terms[0] = beat_first ? SECOND_WIDTH'(x_sum[X_WIDTH-1:0]) : '0;
-      yy_terms[0] = beat_first ? SECOND_WIDTH'(y_sum[X_WIDTH-1:0]) : '0;
-      xz_terms[0] = THIRD_WIDTH'($signed(beat_z_weighted));
-      xz_terms[1] = beat_first ? '0 : THIRD_WIDTH'($signed(row_value));
-      xz_terms[2] = beat_first ? '0 : THIRD_WIDTH'(row_carries);
-      yz_terms[0] = beat_first ? THIRD_WIDTH'($signed(z_value)) : '0;
-      yz_terms[1] = beat_first ? THIRD_WIDTH'(z_carries) : '0;
-    end
+    xx_terms[0] = (take_x ? SECOND_WIDTH'(u_sum) : '0) | SECOND_WIDTH'(beat_square);
+    xy_terms[0] = take_xy ? ~SECOND_WIDTH'(x_sum) : row_start ? SECOND_WIDTH'(x_sum[X_WIDTH-1:0]) : '0;
+    yy_terms[0] = take_yy ? ~SECOND_WIDTH'(y_sum) : row_start ? SECOND_WIDTH'(y_sum[X_WIDTH-1:0]) : '0;
+    xz_terms[0] = (take_xz ? ~THIRD_WIDTH'($signed(z_value)) : '0) | THIRD_WIDTH'($signed(beat_z_weighted));
+    xz_terms[1] = row_rest ? THIRD_WIDTH'($signed(row_value)) : '0;
+    xz_terms[2] = row_rest ? THIRD_WIDTH'(row_carries) : '0;
+    yz_terms[0] = take_yz ? ~THIRD_WIDTH'($signed(z_value)) : row_start ? THIRD_WIDTH'($signed(z_value)) : '0;
+    yz_terms[1] = row_start ? THIRD_WIDTH'(z_carries) : '0;
   end
 
   logic [SECOND_WIDTH-1:0] xx_value;
@@ -404,7 +469,7 @@ module hmc_moments #(
   hmc_moments_acc #(.WIDTH(SECOND_WIDTH), .LIMB(16), .TERMS(1)) u_xx_sum (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .clear    (clear_sums),
+    .clear    (clear[G_XX]),
     .restart  (1'b0),
     .shift    (1'b0),
     .terms    (xx_terms),
@@ -416,11 +481,11 @@ module hmc_moments #(
   hmc_moments_acc #(.WIDTH(SECOND_WIDTH), .LIMB(16), .TERMS(1)) u_xy_sum (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .clear    (clear_sums),
+    .clear    (clear[G_XY]),
     .restart  (1'b0),
     .shift    (1'b0),
     .terms    (xy_terms),
-    .carry_in (y_carry_in),
+    .carry_in (2'(take_xy)),
     .value    (xy_value),
     .carries  ()
   );
@@ -428,11 +493,11 @@ module hmc_moments #(
   hmc_moments_acc #(.WIDTH(SECOND_WIDTH), .LIMB(16), .TERMS(1)) u_yy_sum (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .clear    (clear_sums),
+    .clear    (clear[G_YY]),
     .restart  (1'b0),
     .shift    (1'b0),
     .terms    (yy_terms),
-    .carry_in (y_carry_in),
+    .carry_in (2'(take_yy)),
     .value    (yy_value),
     .carries  ()
   );
@@ -440,11 +505,11 @@ module hmc_moments #(
   hmc_moments_acc #(.WIDTH(THIRD_WIDTH), .LIMB(16), .TERMS(3)) u_xz_sum (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .clear    (clear_sums),
+    .clear    (clear[G_XZ]),
     .restart  (1'b0),
     .shift    (1'b0),
     .terms    (xz_terms),
-    .carry_in (xz_carry_in),
+    .carry_in (2'(take_xz)),
     .value    (xz_value),
     .carries  ()
   );
@@ -452,61 +517,72 @@ module hmc_moments #(
   hmc_moments_acc #(.WIDTH(THIRD_WIDTH), .LIMB(16), .TERMS(2)) u_yz_sum (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .clear    (clear_sums),
+    .clear    (clear[G_XZ+1]),
     .restart  (1'b0),
     .shift    (1'b0),
     .terms    (yz_terms),
-    .carry_in (y_carry_in),
+    .carry_in (2'(take_yz)),
     .value    (yz_value),
     .carries  ()
   );
 
-  // BANK WRITE-BACK
-  // Each word pair is read, added in four 16-bit limbs on one adder per bank and written with the
-  // last limb. The next read goes out with the third limb, so the port never reads and writes in
-  // one cycle. The word register keeps the read data, since a write may change the macro output.
-  logic [5:0] rmw_stage;                         // read, capture, limbs 0 to 3 of the word in flight
-  logic [2:0] read_index;
-  logic [4:0] limb_word;                         // one-hot word in the limb stages
-  logic [2:0] write_index;
-  logic       start_read;
+  // BANK PORT
+  function automatic logic is_step(logic [5:0] value, logic [5:0] first);
+    for (int word = 0; word < WORDS; word++)
+      if (value == first + 6'(4 * word))
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
-  assign start_read = tile_ok && read_index < 3'd5
-                      && ((seq_active && step == STEP_READ - 6'd1) || rmw_stage[3]);
+  logic       read_next;
+  logic       write_next;
+  logic [2:0] word_index;                        // word of the next access
+
+  assign read_next = seq_active && tile_ok && !first_write && is_step(step + 6'd1, STEP_READ);
+  assign write_next = seq_active && tile_ok && is_step(step + 6'd1, STEP_WRITE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rmw_stage <= '0;
-      read_index <= '0;
-      limb_word <= '0;
-      write_index <= '0;
       mom_enable <= 1'b0;
       mom_write <= 1'b0;
       mom_addr <= '0;
     end else begin
-      rmw_stage <= {rmw_stage[4:0], start_read};
-      mom_enable <= (start_read && !first_write) || rmw_stage[4];
-      mom_write <= rmw_stage[4];
-      if (start_read) begin
-        read_index <= read_index + 3'd1;
-        mom_addr <= base_addr + 8'(read_index);
-      end else if (rmw_stage[4]) begin
-        mom_addr <= base_addr + 8'(write_index);
-      end
-      if (seq_start) begin
-        read_index <= '0;
-        limb_word <= 5'd1;
-        write_index <= '0;
-      end else if (rmw_stage[5]) begin
-        limb_word <= limb_word << 1;
-        write_index <= write_index + 3'd1;
-      end
+      mom_enable <= read_next || write_next;
+      mom_write <= write_next;
+      mom_addr <= base_addr + 8'(word_index);
+    end
+  end
+
+  always_comb begin
+    word_index = '0;
+    for (int word = 0; word < WORDS; word++)
+      if (step + 6'd1 == STEP_READ + 6'(4 * word) || step + 6'd1 == STEP_WRITE + 6'(4 * word))
+        word_index = 3'(word);
+  end
+
+  // BANK WRITE-BACK
+  // Each word pair is read, added in four 16-bit limbs on one adder per bank and written from
+  // the result register. A one-hot pick walks through the twenty limbs, one a cycle, and loads
+  // the limb operands a cycle ahead of the adder.
+  logic [WORDS-1:0][LIMBS-1:0] pick;
+  logic                        first_limb;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick <= '0;
+      first_limb <= 1'b0;
+    end else begin
+      pick <= {pick[WORDS-1:0] << 1} | (WORDS * LIMBS)'(seq_active && step == STEP_READ + 6'd1);
+      first_limb <= 1'b0;
+      for (int word = 0; word < WORDS; word++)
+        if (pick[word][0])
+          first_limb <= 1'b1;
     end
   end
 
   // The second bank's sums are held negated, so that bank subtracts.
-  logic [4:0][63:0] sum0;
-  logic [4:0][63:0] sum1;
+  logic [WORDS-1:0][63:0] sum0;
+  logic [WORDS-1:0][63:0] sum1;
 
   assign sum0[0] = 64'(count_sum);
   assign sum0[1] = 64'(x_sum[X_WIDTH+SCALE-1:SCALE]);
@@ -519,93 +595,73 @@ module hmc_moments #(
   assign sum1[3] = ~64'($signed(yz_value));
   assign sum1[4] = '1;
 
-  // Each limb's addend is selected a cycle ahead.
-  logic [15:0] addend0;
-  logic [15:0] addend1;
-  logic [15:0] next_addend0;
-  logic [15:0] next_addend1;
-  logic [4:0]  next_word;
-
-  always_comb begin
-    next_word = rmw_stage[5] ? limb_word << 1 : limb_word;
-    next_addend0 = '0;
-    next_addend1 = '0;
-    for (int limb = 0; limb < 4; limb++)
-      if (rmw_stage[1+limb])
-        for (int index = 0; index < 5; index++)
-          if (next_word[index]) begin
-            next_addend0 = sum0[index][16*limb +: 16];
-            next_addend1 = sum1[index][16*limb +: 16];
-          end
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      addend0 <= '0;
-      addend1 <= '0;
-    end else begin
-      addend0 <= next_addend0;
-      addend1 <= next_addend1;
-    end
-  end
-
   logic [63:0] read_word0;
   logic [63:0] read_word1;
-  logic [63:0] word0;
-  logic [63:0] word1;
+  logic [15:0] addend0;
+  logic [15:0] addend1;
   logic [15:0] old0;
   logic [15:0] old1;
-  logic [1:0]  limb_carry;
-  logic [16:0] limb_sum0;
-  logic [16:0] limb_sum1;
+  logic [15:0] next_addend0;
+  logic [15:0] next_addend1;
+  logic [15:0] next_old0;
+  logic [15:0] next_old1;
 
   always_comb begin
-    old0 = '0;
-    old1 = '0;
-    for (int limb = 1; limb < 4; limb++)
-      if (rmw_stage[2+limb]) begin
-        old0 = word0[16*limb +: 16];
-        old1 = word1[16*limb +: 16];
-      end
-    // The first write-back of a region in a field replaces its words.
-    if (rmw_stage[2] && !first_write) begin
-      old0 = read_word0[15:0];
-      old1 = read_word1[15:0];
-    end
+    next_addend0 = '0;
+    next_addend1 = '0;
+    next_old0 = '0;
+    next_old1 = '0;
+    for (int word = 0; word < WORDS; word++)
+      for (int limb = 0; limb < LIMBS; limb++)
+        if (pick[word][limb]) begin
+          next_addend0 = next_addend0 | sum0[word][16*limb +: 16];
+          next_addend1 = next_addend1 | sum1[word][16*limb +: 16];
+          next_old0 = next_old0 | read_word0[16*limb +: 16];
+          next_old1 = next_old1 | read_word1[16*limb +: 16];
+        end
   end
 
-  assign limb_sum0 = 17'(old0) + 17'(addend0) + 17'(limb_carry[0] && !rmw_stage[2]);
-  assign limb_sum1 = 17'(old1) + 17'(addend1) + 17'(limb_carry[1] || rmw_stage[2]);
-  assign mom_wdata0 = {limb_sum0[15:0], word0[47:0]};
-  assign mom_wdata1 = {limb_sum1[15:0], word1[47:0]};
-
+  // The first write-back of a region in a field replaces its words.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word0 <= '0;
       read_word1 <= '0;
+      addend0 <= '0;
+      addend1 <= '0;
+      old0 <= '0;
+      old1 <= '0;
     end else begin
       read_word0 <= mom_rdata0;
       read_word1 <= mom_rdata1;
+      addend0 <= next_addend0;
+      addend1 <= next_addend1;
+      old0 <= first_write ? '0 : next_old0;
+      old1 <= first_write ? '0 : next_old1;
     end
   end
 
+  logic [1:0]  limb_carry;
+  logic [16:0] limb_sum0;
+  logic [16:0] limb_sum1;
+  logic [63:0] result0;
+  logic [63:0] result1;
+
+  assign limb_sum0 = 17'(old0) + 17'(addend0) + 17'(limb_carry[0] && !first_limb);
+  assign limb_sum1 = 17'(old1) + 17'(addend1) + 17'(limb_carry[1] || first_limb);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word0 <= '0;
-      word1 <= '0;
       limb_carry <= '0;
+      result0 <= '0;
+      result1 <= '0;
     end else begin
       limb_carry <= {limb_sum1[16], limb_sum0[16]};
-      if (rmw_stage[2]) begin
-        word0 <= {first_write ? 48'd0 : read_word0[63:16], limb_sum0[15:0]};
-        word1 <= {first_write ? 48'd0 : read_word1[63:16], limb_sum1[15:0]};
-      end
-      for (int limb = 1; limb < 3; limb++)
-        if (rmw_stage[2+limb]) begin
-          word0[16*limb +: 16] <= limb_sum0[15:0];
-          word1[16*limb +: 16] <= limb_sum1[15:0];
-        end
+      result0 <= {limb_sum0[15:0], result0[63:16]};
+      result1 <= {limb_sum1[15:0], result1[63:16]};
     end
   end
+
+  assign mom_wdata0 = result0;
+  assign mom_wdata1 = result1;
 
 endmodule

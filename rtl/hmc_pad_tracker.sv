@@ -42,7 +42,7 @@ module hmc_pad_tracker #(
   localparam int SLOT_XY_WIDTH = 12 + $clog2(LANES + 1);
 
   // Steps count from the token, which may come with the last beat.
-  localparam logic [5:0] STEP_READ = 6'd1;       // first record read
+  localparam logic [5:0] STEP_READ = 6'd2;       // first record read, entry sums settled
   localparam logic [5:0] STEP_END = STEP_READ + 6'(4 * ENTRIES);
 
   // CLOCK GATE
@@ -71,73 +71,81 @@ module hmc_pad_tracker #(
   end
 
   logic                   in_valid;
-  logic [LANES-1:0]       in_has;                // pixel names a record
   logic [LANES-1:0][8:0]  in_pad;
   logic [LANES-1:0][23:0] in_z;
   logic [LANES-1:0][11:0] in_x;
   logic [11:0]            in_y;
   logic [LANES-1:0][LANES-1:0] in_same;          // record repeats an earlier lane's
+  logic [LANES-1:0]       in_leader;             // first lane of its record in the beat
+  logic [LANES-1:0][LANES-1:0][23:0] in_z_same;  // later lane's z where it repeats this lane
 
+  logic [LANES-1:0][LANES-1:0] same;
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++)
+      for (int earlier = 0; earlier < LANES; earlier++)
+        same[lane][earlier] = earlier < lane
+                              && phase_pad[11*lane+9 +: 2] == 2'b00
+                              && phase_pad[11*lane +: 11] == phase_pad[11*earlier +: 11];
+
+  // The tag loop and the z sums take their own copies of the lane matches, to keep the match
+  // flags' fanout low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_has <= '0;
       in_pad <= '0;
       in_z <= '0;
       in_x <= '0;
       in_y <= '0;
       in_same <= '0;
+      in_leader <= '0;
+      in_z_same <= '0;
     end else begin
       in_valid <= phase_valid;
       in_y <= origin_y + 12'(phase_index[8:4]);
+      in_same <= same;
       for (int lane = 0; lane < LANES; lane++) begin
-        in_has[lane] <= phase_valid && phase_pad[11*lane+9 +: 2] == 2'b00;
+        in_leader[lane] <= phase_valid && phase_pad[11*lane+9 +: 2] == 2'b00 && same[lane] == '0;
         in_pad[lane] <= phase_pad[11*lane +: 9];
         in_z[lane] <= phase_z[24*lane +: 24];
         in_x[lane] <= origin_x + 12'(LANES * phase_index[3:0] + lane);
-        for (int earlier = 0; earlier < LANES; earlier++)
-          in_same[lane][earlier] <= earlier < lane
-                                    && phase_pad[11*lane+9 +: 2] == 2'b00
-                                    && phase_pad[11*lane +: 11] == phase_pad[11*earlier +: 11];
+        for (int later = 0; later < LANES; later++)
+          in_z_same[lane][later] <= same[later][lane] ? phase_z[24*later +: 24] : '0;
       end
     end
   end
 
   // TAG MATCH AND ALLOCATION
-  // The tag state is a one-cycle loop. The lanes' records are matched against the open tags and new
-  // tags are taken in lane order. A lane that repeats an earlier lane's record shares its entry.
-  // A record that finds no free entry is dropped, with every lane that repeats it.
+  // The tag state is a one-cycle loop. The leading lane of each record in the beat is matched
+  // against the open tags, and a leader that misses takes the next free entry in lane order. The
+  // lanes that repeat a leader's record ride in its slot. A leader that finds no free entry is
+  // dropped with its whole group.
   logic [ENTRIES-1:0]            used;           // thermometer, entry 0 first
   logic [ENTRIES-1:0][8:0]       tag;
-  logic [LANES-1:0]              leader;         // first lane of its record in the beat
   logic [LANES-1:0][ENTRIES-1:0] hit;
+  logic [LANES-1:0]              miss;
   logic [LANES-1:0][ENTRIES-1:0] place;          // new entry taken by the lane
   logic [LANES-1:0][ENTRIES-1:0] entry;
-  logic [LANES-1:0]              dropped;
+  logic [LANES-1:0]              dropped;        // leader without an entry
   logic [ENTRIES-1:0]            first_free;
-  logic [ENTRIES-1:0]            next_free;
   logic [ENTRIES-1:0]            taken;
 
   assign first_free = ~used & {used[ENTRIES-2:0], 1'b1};
 
   always_comb begin
-    next_free = first_free;
     taken = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      leader[lane] = in_has[lane] && in_same[lane] == '0;
+      int earlier_misses;
       for (int index = 0; index < ENTRIES; index++)
         hit[lane][index] = used[index] && tag[index] == in_pad[lane];
-      place[lane] = leader[lane] && hit[lane] == '0 ? next_free : '0;
-      if (place[lane] != '0)
-        next_free = next_free << 1;
-      taken = taken | place[lane];
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      entry[lane] = hit[lane] | place[lane];
+      miss[lane] = in_leader[lane] && hit[lane] == '0;
+      earlier_misses = 0;
       for (int earlier = 0; earlier < lane; earlier++)
-        if (in_same[lane][earlier])
-          entry[lane] = entry[lane] | place[earlier];
-      dropped[lane] = in_has[lane] && entry[lane] == '0;
+        earlier_misses += int'(miss[earlier]);
+      place[lane] = miss[lane] ? first_free << earlier_misses : '0;
+      taken = taken | place[lane];
+      entry[lane] = in_leader[lane] ? hit[lane] | place[lane] : '0;
+      dropped[lane] = in_leader[lane] && entry[lane] == '0;
     end
   end
 
@@ -172,9 +180,10 @@ module hmc_pad_tracker #(
       group_x[lane] = SLOT_XY_WIDTH'(in_x[lane]);
       group_y[lane] = SLOT_XY_WIDTH'(in_y);
       for (int later = lane + 1; later < LANES; later++)
+        group_z[lane] = group_z[lane] + SLOT_Z_WIDTH'($signed(in_z_same[lane][later]));
+      for (int later = lane + 1; later < LANES; later++)
         if (in_same[later][lane]) begin
           group_count[lane] = group_count[lane] + SLOT_COUNT_WIDTH'(1);
-          group_z[lane] = group_z[lane] + SLOT_Z_WIDTH'($signed(in_z[later]));
           group_x[lane] = group_x[lane] + SLOT_XY_WIDTH'(in_x[later]);
           group_y[lane] = group_y[lane] + SLOT_XY_WIDTH'(in_y);
         end
@@ -198,8 +207,7 @@ module hmc_pad_tracker #(
       slot_y <= '0;
     end else begin
       entry_new <= taken;
-      for (int lane = 0; lane < LANES; lane++)
-        slot_entry[lane] <= leader[lane] ? entry[lane] : '0;
+      slot_entry <= entry;
       slot_count <= group_count;
       slot_z <= group_z;
       slot_x <= group_x;
@@ -208,31 +216,97 @@ module hmc_pad_tracker #(
   end
 
   // DROPS
+  // Dropped groups are counted a cycle after the match, off the tag loop.
+  logic [LANES-1:0]      slot_dropped;
   logic [DROP_WIDTH-1:0] dropped_count;
 
   always_comb begin
     dropped_count = '0;
     for (int lane = 0; lane < LANES; lane++)
-      dropped_count = dropped_count + DROP_WIDTH'(dropped[lane]);
+      if (slot_dropped[lane])
+        dropped_count = dropped_count + DROP_WIDTH'(slot_count[lane]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      slot_dropped <= '0;
       drop_count <= '0;
-    else
+    end else begin
+      slot_dropped <= dropped;
       drop_count <= dropped_count;
+    end
   end
 
   // ENTRY SUMS
   // Each entry adds the one slot aimed at it and starts afresh when it is taken, so the sums are
-  // never cleared. The z sum carries between two limbs.
+  // never cleared. The z, x and y sums carry between two limbs. A carry settles in the cycle
+  // after the tile's last slot, which is exactly when the flush picks entry 0 if the token came
+  // with the last beat, so the first read must not move earlier.
   localparam int Z_LOW = 18;
+  localparam int XY_LOW = 12;
 
   logic [ENTRIES-1:0][COUNT_WIDTH-1:0] entry_count;
   logic [ENTRIES-1:0][Z_WIDTH-1:0]     entry_z;
   logic [ENTRIES-1:0]                  entry_z_carry;
   logic [ENTRIES-1:0][XY_WIDTH-1:0]    entry_x;
+  logic [ENTRIES-1:0]                  entry_x_carry;
   logic [ENTRIES-1:0][XY_WIDTH-1:0]    entry_y;
+  logic [ENTRIES-1:0]                  entry_y_carry;
+
+  function automatic logic [XY_WIDTH:0] limb_add(logic [XY_WIDTH-1:0] held, logic held_carry,
+                                                 logic [SLOT_XY_WIDTH-1:0] add);
+    logic [XY_LOW:0] low;
+    low = (XY_LOW + 1)'(held[XY_LOW-1:0]) + (XY_LOW + 1)'(add[XY_LOW-1:0]);
+    return {low[XY_LOW],
+            held[XY_WIDTH-1:XY_LOW] + (XY_WIDTH - XY_LOW)'(add[SLOT_XY_WIDTH-1:XY_LOW])
+              + (XY_WIDTH - XY_LOW)'(held_carry),
+            low[XY_LOW-1:0]};
+  endfunction
+
+  logic [ENTRIES-1:0][COUNT_WIDTH-1:0] next_count;
+  logic [ENTRIES-1:0][Z_WIDTH-1:0]     next_z;
+  logic [ENTRIES-1:0]                  next_z_carry;
+  logic [ENTRIES-1:0][XY_WIDTH-1:0]    next_x;
+  logic [ENTRIES-1:0]                  next_x_carry;
+  logic [ENTRIES-1:0][XY_WIDTH-1:0]    next_y;
+  logic [ENTRIES-1:0]                  next_y_carry;
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      logic [SLOT_COUNT_WIDTH-1:0] add_count;
+      logic [Z_WIDTH-1:0]          add_z;
+      logic [SLOT_XY_WIDTH-1:0]    add_x;
+      logic [SLOT_XY_WIDTH-1:0]    add_y;
+      logic [COUNT_WIDTH-1:0]      held_count;
+      logic [Z_WIDTH-1:0]          held_z;
+      logic [XY_WIDTH-1:0]         held_x;
+      logic [XY_WIDTH-1:0]         held_y;
+      logic [Z_LOW:0]              low_z;
+      add_count = '0;
+      add_z = '0;
+      add_x = '0;
+      add_y = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (slot_entry[lane][index]) begin
+          add_count = add_count | slot_count[lane];
+          add_z = add_z | Z_WIDTH'($signed(slot_z[lane]));
+          add_x = add_x | slot_x[lane];
+          add_y = add_y | slot_y[lane];
+        end
+      held_count = entry_new[index] ? '0 : entry_count[index];
+      held_z = entry_new[index] ? '0 : entry_z[index];
+      held_x = entry_new[index] ? '0 : entry_x[index];
+      held_y = entry_new[index] ? '0 : entry_y[index];
+      low_z = (Z_LOW + 1)'(held_z[Z_LOW-1:0]) + (Z_LOW + 1)'(add_z[Z_LOW-1:0]);
+      next_count[index] = held_count + COUNT_WIDTH'(add_count);
+      next_z[index] = {held_z[Z_WIDTH-1:Z_LOW] + add_z[Z_WIDTH-1:Z_LOW]
+                         + (Z_WIDTH - Z_LOW)'(!entry_new[index] && entry_z_carry[index]),
+                       low_z[Z_LOW-1:0]};
+      next_z_carry[index] = low_z[Z_LOW];
+      {next_x_carry[index], next_x[index]} = limb_add(held_x, !entry_new[index] && entry_x_carry[index], add_x);
+      {next_y_carry[index], next_y[index]} = limb_add(held_y, !entry_new[index] && entry_y_carry[index], add_y);
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,43 +314,17 @@ module hmc_pad_tracker #(
       entry_z <= '0;
       entry_z_carry <= '0;
       entry_x <= '0;
+      entry_x_carry <= '0;
       entry_y <= '0;
+      entry_y_carry <= '0;
     end else begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        logic [SLOT_COUNT_WIDTH-1:0] add_count;
-        logic [Z_WIDTH-1:0]          add_z;
-        logic [SLOT_XY_WIDTH-1:0]    add_x;
-        logic [SLOT_XY_WIDTH-1:0]    add_y;
-        logic [COUNT_WIDTH-1:0]      held_count;
-        logic [Z_WIDTH-1:0]          held_z;
-        logic                        held_carry;
-        logic [XY_WIDTH-1:0]         held_x;
-        logic [XY_WIDTH-1:0]         held_y;
-        logic [Z_LOW:0]              low_z;
-        add_count = '0;
-        add_z = '0;
-        add_x = '0;
-        add_y = '0;
-        for (int lane = 0; lane < LANES; lane++)
-          if (slot_entry[lane][index]) begin
-            add_count = add_count | slot_count[lane];
-            add_z = add_z | Z_WIDTH'($signed(slot_z[lane]));
-            add_x = add_x | slot_x[lane];
-            add_y = add_y | slot_y[lane];
-          end
-        held_count = entry_new[index] ? '0 : entry_count[index];
-        held_z = entry_new[index] ? '0 : entry_z[index];
-        held_carry = !entry_new[index] && entry_z_carry[index];
-        held_x = entry_new[index] ? '0 : entry_x[index];
-        held_y = entry_new[index] ? '0 : entry_y[index];
-        low_z = (Z_LOW + 1)'(held_z[Z_LOW-1:0]) + (Z_LOW + 1)'(add_z[Z_LOW-1:0]);
-        entry_count[index] <= held_count + COUNT_WIDTH'(add_count);
-        entry_z[index] <= {held_z[Z_WIDTH-1:Z_LOW] + add_z[Z_WIDTH-1:Z_LOW] + (Z_WIDTH - Z_LOW)'(held_carry),
-                           low_z[Z_LOW-1:0]};
-        entry_z_carry[index] <= low_z[Z_LOW];
-        entry_x[index] <= held_x + XY_WIDTH'(add_x);
-        entry_y[index] <= held_y + XY_WIDTH'(add_y);
-      end
+      entry_count <= next_count;
+      entry_z <= next_z;
+      entry_z_carry <= next_z_carry;
+      entry_x <= next_x;
+      entry_x_carry <= next_x_carry;
+      entry_y <= next_y;
+      entry_y_carry <= next_y_carry;
     end
   end
 
@@ -400,18 +448,38 @@ module hmc_pad_tracker #(
   logic [31:0]            flush_x;
   logic [31:0]            flush_y;
 
+  // The entry is picked a cycle ahead of its add. The select holds for the record's four cycles.
+  logic [COUNT_WIDTH-1:0] pick_count;
+  logic [39:0]            pick_z;
+  logic [31:0]            pick_x;
+  logic [31:0]            pick_y;
+
   always_comb begin
-    flush_count = '0;
-    flush_z = '0;
-    flush_x = '0;
-    flush_y = '0;
+    pick_count = '0;
+    pick_z = '0;
+    pick_x = '0;
+    pick_y = '0;
     for (int index = 0; index < ENTRIES; index++)
       if (flush_select[index]) begin
-        flush_count = flush_count | entry_count[index];
-        flush_z = flush_z | 40'($signed(entry_z[index]));
-        flush_x = flush_x | 32'(entry_x[index]);
-        flush_y = flush_y | 32'(entry_y[index]);
+        pick_count = pick_count | entry_count[index];
+        pick_z = pick_z | 40'($signed(entry_z[index]));
+        pick_x = pick_x | 32'(entry_x[index]);
+        pick_y = pick_y | 32'(entry_y[index]);
       end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_count <= '0;
+      flush_z <= '0;
+      flush_x <= '0;
+      flush_y <= '0;
+    end else begin
+      flush_count <= pick_count;
+      flush_z <= pick_z;
+      flush_x <= pick_x;
+      flush_y <= pick_y;
+    end
   end
 
   logic [20:0] low_z;

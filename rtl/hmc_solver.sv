@@ -263,12 +263,14 @@ module hmc_solver (
   assign solver_busy = state == FIT || state == RECORDS;
 
   // REFERENCE FREE WINDOW
+  logic ref_owned;                       // sweep or record reads
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_free <= 1'b0;
     end else if (close_push) begin
       ref_free <= 1'b0;
-    end else if (state == RECORDS && records_issued) begin
+    end else if (state == DRAIN && !ref_owned) begin
       ref_free <= 1'b1;
     end
   end
@@ -292,8 +294,9 @@ module hmc_solver (
   logic signed [ACC-1:0] u_xz;
   logic signed [ACC-1:0] u_yz;
   logic [ACC-1:0]     magnitude;
-  logic [ACC-1:0]     magnitude_first;   // OR of |Uxx|, |Uxy|, |Uyy|
-  logic [ACC-1:0]     magnitude_second;  // OR of |Uxz|, |Uyz|
+  logic [7:0]         magnitude_length;
+  logic [7:0]         length_first;      // longest of |Uxx|, |Uxy|, |Uyy|
+  logic [7:0]         length_second;     // longest of |Uxz|, |Uyz|
   logic [7:0]         s1;
   logic [7:0]         s2;
   logic signed [30:0] v_xx;
@@ -317,11 +320,23 @@ module hmc_solver (
   logic signed [ACC-1:0] acc;
   logic signed [47:0]    clamped;
 
+  // Leading one by 16-bit chunks, so the depth stays logarithmic.
   function automatic logic [7:0] bit_length(input logic [ACC-1:0] value);
-    logic [7:0] length;
+    logic [143:0] padded;
+    logic [3:0]   position [9];
+    logic [8:0]   nonzero;
+    logic [7:0]   length;
+    padded = 144'(value);
+    for (int chunk = 0; chunk < 9; chunk++) begin
+      position[chunk] = '0;
+      nonzero[chunk] = |padded[16*chunk +: 16];
+      for (int i = 0; i < 16; i++) begin
+        if (padded[16*chunk + i]) position[chunk] = 4'(i);
+      end
+    end
     length = '0;
-    for (int i = 0; i < ACC; i++) begin
-      if (value[i]) length = 8'(i + 1);
+    for (int chunk = 0; chunk < 9; chunk++) begin
+      if (nonzero[chunk]) length = {4'(chunk), position[chunk]} + 8'd1;
     end
     return length;
   endfunction
@@ -561,6 +576,7 @@ module hmc_solver (
   // U CAPTURE AND SCALE
   logic fit_step_u;
 
+  assign magnitude_length = bit_length(magnitude);
   assign fit_step_u = state == FIT && (step == 7'(STEP_UXY) || step == 7'(STEP_UYY) || step == 7'(STEP_UXX)
                                        || step == 7'(STEP_UXZ) || step == 7'(STEP_UYZ));
 
@@ -572,8 +588,8 @@ module hmc_solver (
       u_xz <= '0;
       u_yz <= '0;
       magnitude <= '0;
-      magnitude_first <= '0;
-      magnitude_second <= '0;
+      length_first <= '0;
+      length_second <= '0;
       s1 <= '0;
       s2 <= '0;
     end else if (state == FIT) begin
@@ -589,15 +605,15 @@ module hmc_solver (
         magnitude <= acc[ACC-1] ? -acc : acc;
       end
       if (step == 7'd0) begin
-        magnitude_first <= '0;
-        magnitude_second <= '0;
+        length_first <= '0;
+        length_second <= '0;
       end else if (step == 7'(STEP_UXY + 1) || step == 7'(STEP_UYY + 1) || step == 7'(STEP_UXX + 1)) begin
-        magnitude_first <= magnitude_first | magnitude;
+        if (magnitude_length > length_first) length_first <= magnitude_length;
       end else if (step == 7'(STEP_UXZ + 1) || step == 7'(STEP_UYZ + 1)) begin
-        magnitude_second <= magnitude_second | magnitude;
+        if (magnitude_length > length_second) length_second <= magnitude_length;
       end
-      if (step == 7'(STEP_S1)) s1 <= excess(bit_length(magnitude_first));
-      if (step == 7'(STEP_S2)) s2 <= excess(bit_length(magnitude_second));
+      if (step == 7'(STEP_S1)) s1 <= excess(length_first);
+      if (step == 7'(STEP_S2)) s2 <= excess(length_second);
     end
   end
 
@@ -674,6 +690,9 @@ module hmc_solver (
   logic        quotient_top;
   logic [31:0] quotient;
   logic [65:0] remainder4;
+  logic [66:0] less1;
+  logic [66:0] less2;
+  logic [66:0] less3;
   logic [65:0] top_bit;
 
   assign divide_start = state == FIT && (step == 7'(STEP_RN) || step == 7'(STEP_R));
@@ -681,6 +700,9 @@ module hmc_solver (
   assign divide_length = step == 7'(STEP_RN) ? n_length : det_length;
   assign top_bit = divide_length == '0 ? '0 : 66'(1) << (divide_length - 7'd1);
   assign remainder4 = remainder << 2;
+  assign less1 = {1'b0, remainder4} - {1'b0, divisor};
+  assign less2 = {1'b0, remainder4} - {divisor, 1'b0};
+  assign less3 = {1'b0, remainder4} - {1'b0, divisor3};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -696,14 +718,14 @@ module hmc_solver (
       remainder <= top_bit == 66'(divide_by) ? '0 : top_bit;
       quotient <= '0;
     end else begin
-      if (remainder4 >= divisor3) begin
-        remainder <= remainder4 - divisor3;
+      if (!less3[66]) begin
+        remainder <= less3[65:0];
         quotient <= {quotient[29:0], 2'd3};
-      end else if (remainder4 >= divisor << 1) begin
-        remainder <= remainder4 - (divisor << 1);
+      end else if (!less2[66]) begin
+        remainder <= less2[65:0];
         quotient <= {quotient[29:0], 2'd2};
-      end else if (remainder4 >= divisor) begin
-        remainder <= remainder4 - divisor;
+      end else if (!less1[66]) begin
+        remainder <= less1[65:0];
         quotient <= {quotient[29:0], 2'd1};
       end else begin
         remainder <= remainder4;
@@ -802,25 +824,24 @@ module hmc_solver (
   logic signed [39:0] stage_z [2:7];
   logic [31:0]        stage_x [2:3];
   logic [31:0]        stage_y [2:3];
-  logic [63:0]        stage_entry [2:12];
   logic [8:0]         issued_index [0:1];
   logic signed [47:0] plane_c;
   logic signed [55:0] cn_low;
   logic signed [55:0] cn_high;
-  logic signed [65:0] raw;
-  logic signed [73:0] volume_low;
-  logic signed [73:0] volume_high;
+  logic signed [50:0] raw;               // |corr| < 2^65, so |raw| < 2^50
+  logic signed [59:0] volume_low;
+  logic signed [59:0] volume_high;
   logic signed [31:0] volume;
-  logic signed [81:0] volume_full;
-  logic signed [69:0] volume_scaled;
+  logic signed [67:0] volume_full;
+  logic signed [55:0] volume_scaled;
 
   assign pad_a = mom_read0[31:0];
   assign pad_b = mom_read0[63:32];
   assign plane_c = mom_read1[47:0];
   assign pad_sx = stage_x[3];
   assign pad_sy = stage_y[3];
-  assign volume_full = 82'(volume_low) + (82'(volume_high) <<< 8);
-  assign volume_scaled = 70'(volume_full >>> 12);
+  assign volume_full = 68'(volume_low) + (68'(volume_high) <<< 8);
+  assign volume_scaled = 56'(volume_full >>> 12);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -829,7 +850,6 @@ module hmc_solver (
       for (int i = 2; i <= 12; i++) begin
         stage_index[i] <= '0;
         stage_count[i] <= '0;
-        stage_entry[i] <= '0;
       end
       for (int i = 2; i <= 7; i++) stage_z[i] <= '0;
       for (int i = 2; i <= 3; i++) begin
@@ -852,7 +872,6 @@ module hmc_solver (
         stage_count[2] <= pad_read0[55:40];
         stage_x[2] <= pad_read1[31:0];
         stage_y[2] <= pad_read1[63:32];
-        stage_entry[2] <= ref_read;
       end
       if (at[3]) begin
         stage_index[3] <= stage_index[2];
@@ -860,13 +879,11 @@ module hmc_solver (
         stage_count[3] <= stage_count[2];
         stage_x[3] <= stage_x[2];
         stage_y[3] <= stage_y[2];
-        stage_entry[3] <= stage_entry[2];
       end
       for (int i = 5; i <= 11; i += 2) begin
         if (at[i]) begin
           stage_index[i] <= stage_index[i-2];
           stage_count[i] <= stage_count[i-2];
-          stage_entry[i] <= stage_entry[i-2];
           if (i <= 7) stage_z[i] <= stage_z[i-2];
         end
       end
@@ -877,14 +894,14 @@ module hmc_solver (
       end
       if (at[5]) cn <= 64'(cn_low) + (64'(cn_high) <<< 8);
       // raw = Sz - (corr >> 16)
-      if (at[9]) raw <= 66'(stage_z[7]) - 66'(acc >>> 16);
+      if (at[9]) raw <= 51'(stage_z[7]) - 51'(acc >>> 16);
       if (at[10]) begin
-        volume_low <= 74'(raw) * $signed({1'b0, job_vscale[7:0]});
-        volume_high <= 74'(raw) * $signed({1'b0, job_vscale[15:8]});
+        volume_low <= 60'(raw) * $signed({1'b0, job_vscale[7:0]});
+        volume_high <= 60'(raw) * $signed({1'b0, job_vscale[15:8]});
       end
       if (at[11]) begin
-        if (volume_scaled > 70'sh7FFF_FFFF) volume <= 32'sh7FFF_FFFF;
-        else if (volume_scaled < -70'sh8000_0000) volume <= 32'sh8000_0000;
+        if (volume_scaled > 56'sh7FFF_FFFF) volume <= 32'sh7FFF_FFFF;
+        else if (volume_scaled < -56'sh8000_0000) volume <= 32'sh8000_0000;
         else volume <= volume_scaled[31:0];
       end
     end
@@ -896,8 +913,9 @@ module hmc_solver (
   logic        below;
   logic        above;
 
-  assign below = volume < $signed({1'b0, stage_entry[11][30:0]});
-  assign above = volume > $signed({1'b0, stage_entry[11][62:32]});
+  // The reference entry is read at step 10 and arrives with the volume.
+  assign below = volume < $signed({1'b0, ref_read[30:0]});
+  assign above = volume > $signed({1'b0, ref_read[62:32]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -922,7 +940,7 @@ module hmc_solver (
     if (!rst_n) begin
       verdict_valid <= 1'b0;
     end else begin
-      verdict_valid <= at[12] && stage_entry[11][63];
+      verdict_valid <= at[12] && ref_read[63];
     end
   end
 
@@ -1032,7 +1050,8 @@ module hmc_solver (
   logic [63:0] ref_bank_wdata;
   logic [63:0] ref_bank_rdata;
 
-  assign host_start = ref_req && host_busy == '0 && state != SWEEP && !(state == RECORDS && !records_issued);
+  assign ref_owned = state == SWEEP || state == RECORDS || at[10:0] != '0;
+  assign host_start = ref_req && host_busy == '0 && !ref_owned;
 
   always_comb begin
     ref_enable = host_start;
@@ -1044,10 +1063,10 @@ module hmc_solver (
       ref_bank_write = 1'b1;
       ref_bank_addr = sweep_addr;
       ref_bank_wdata = '0;
-    end else if (state == RECORDS && !records_issued) begin
-      ref_enable = record_issue;
+    end else if (ref_owned) begin
+      ref_enable = at[10];
       ref_bank_write = 1'b0;
-      ref_bank_addr = record;
+      ref_bank_addr = stage_index[9];
     end
   end
 

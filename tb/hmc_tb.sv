@@ -16,6 +16,8 @@ module hmc_tb;
   localparam int STALL_CYCLES = 8000;   // outlasts a tile, so the interlock must act
   localparam int IDLE_LIMIT = 20000;
   localparam int ACCESS_LIMIT = 10000;  // clk_axil cycles
+  localparam int RESET_CYCLES = 8;      // of the reset's own clock
+  localparam int CUT_CYCLES = 16;       // clk_axil cycles from an access's handshake to its reset
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -223,6 +225,7 @@ module hmc_tb;
   int field_ends [$];
   int next_beat;
   bit stream_open = 1'b0;
+  bit hold_stream = 1'b0;  // present a beat through a core reset and its first cycle
   logic [31:0] stream_random = 32'h1;
 
   always @(posedge clk) begin
@@ -235,7 +238,7 @@ module hmc_tb;
     end
     if (!s_pix_tvalid || s_pix_tready) begin
       next_beat = beats_accepted + (s_pix_tvalid ? 1 : 0);
-      if (stream_open && next_beat < stream_beats && (steady || stream_random[2:0] != 3'd0)) begin
+      if (stream_open && next_beat < stream_beats && (steady || hold_stream || stream_random[2:0] != 3'd0)) begin
         s_pix_tvalid <= 1'b1;
         {s_pix_tlast, s_pix_tuser, s_pix_tdata} <= stream_words[next_beat][104:0];
       end else begin
@@ -281,6 +284,9 @@ module hmc_tb;
   int latency;
   logic [64:0] seen_verdict;
   logic [64:0] wanted_verdict;
+  bit skip_cut_field = 1'b0;
+  int skip_to;
+  int verdicts_skipped = 0;
 
   function automatic string describe(input logic [64:0] word);
     return $sformatf("record %0d pass %0b below %0b above %0b incomplete %0b dropped %0b count %0d volume %0d last %0b",
@@ -306,6 +312,13 @@ module hmc_tb;
           if (latency > worst_latency) worst_latency = latency;
         end
       end
+    end else if (skip_cut_field) begin
+      // Verdicts marked optional belong to a field whose solve the core reset cut short.
+      skip_cut_field = 1'b0;
+      skip_to = verdicts_received;
+      while (skip_to < verdict_count && expected_verdicts[skip_to][65]) skip_to++;
+      verdicts_skipped <= verdicts_skipped + skip_to - verdicts_received;
+      verdicts_received <= skip_to;
     end
   end
 
@@ -375,7 +388,10 @@ module hmc_tb;
   // AXI4-LITE CHECKS
   logic [$bits({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid, s_axil_rdata,
                 s_axil_rresp, irq})-1:0] axil_outputs;
-  realtime axil_edge_time = -1.0;
+  logic [$bits(axil_outputs)-1:0] axil_early;
+  logic [$bits(axil_outputs)-1:0] axil_late = '0;
+  bit axil_late_phase = 1'b0;
+  bit axil_sampled = 1'b0;
   int axil_low = 0;
   int write_addresses = 0;
   int write_data = 0;
@@ -392,12 +408,21 @@ module hmc_tb;
   assign axil_outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
                          s_axil_rdata, s_axil_rresp, irq};
 
-  // Every slave output and irq must come from a clk_axil register, so it changes only at a clk_axil edge.
-  always @(posedge clk_axil) axil_edge_time = $realtime;
-
-  always @(axil_outputs)
-    if (monitoring && $realtime != axil_edge_time)
-      fail($sformatf("AXI4-Lite output or irq changed at %.3f ns, away from a clk_axil edge", $realtime));
+  // Sample the slave outputs a quarter period either side of mid-cycle, never at an edge, so the check cannot
+  // race the DUT's own gated clock. They may change only across a clk edge that axil_phase lets through the gate.
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    axil_early = axil_outputs;
+    if (monitoring && axil_sampled && !axil_late_phase && axil_early !== axil_late)
+      fail($sformatf("AXI4-Lite output or irq changed at a clk edge with axil_phase low: %h to %h", axil_late,
+                     axil_early));
+    #(period_ns / 2.0);
+    if (monitoring && axil_outputs !== axil_early)
+      fail($sformatf("AXI4-Lite output or irq changed between clk edges: %h to %h", axil_early, axil_outputs));
+    axil_late = axil_outputs;
+    axil_late_phase = axil_phase;
+    axil_sampled = monitoring;
+  end
 
   always @(posedge clk_axil) begin
     axil_low <= axil_rst_n ? 0 : axil_low + 1;
@@ -445,8 +470,11 @@ module hmc_tb;
     @(negedge clk);
   endtask
 
+  bit immediate_access = 1'b0;  // the next access follows a reset with no delay
+
   function automatic int host_delay();
     host_random = xorshift(host_random);
+    if (immediate_access) return 0;
     return host_random[1:0] == 2'd3 ? 2 : int'(host_random[0]);
   endfunction
 
@@ -469,6 +497,7 @@ module hmc_tb;
 
     address_wait = host_delay();
     data_wait = host_delay();
+    immediate_access = 1'b0;
     response_wait = host_delay();
     address_done = 1'b0;
     data_done = 1'b0;
@@ -511,6 +540,7 @@ module hmc_tb;
     logic [1:0] response;
 
     address_wait = host_delay();
+    immediate_access = 1'b0;
     response_wait = host_delay();
     address_done = 1'b0;
     waited = 0;
@@ -560,22 +590,127 @@ module hmc_tb;
     end
   endtask
 
-  task automatic core_reset(input string what);
+  // FIRST CYCLE AFTER A RESET
+  bit core_first_cycle = 1'b0;
+  bit core_access_held = 1'b0;  // an access is already in flight across the core reset
+  bit axil_first_edge = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_first_cycle) begin
+      core_first_cycle = 1'b0;
+      hold_stream = 1'b0;
+      if (axil_phase !== 1'b1) fail("the core reset ended away from a clk_axil edge");
+      if (!core_access_held && !s_axil_awvalid && !s_axil_arvalid)
+        fail("no register access in the first cycle after the core reset");
+      if (beats_accepted < stream_beats && s_pix_tvalid !== 1'b1)
+        fail("no pixel transfer attempt in the first cycle after the core reset");
+    end
+  end
+
+  always @(posedge clk_axil) begin
+    if (axil_first_edge) begin
+      axil_first_edge = 1'b0;
+      if (!s_axil_awvalid && !s_axil_arvalid) fail("no access at the first clk_axil edge after the AXI4-Lite reset");
+    end
+  end
+
+  // Both resets start at the falling clk edge after a clk_axil edge. The core reset ends at a falling edge
+  // with axil_phase high, so the next clk edge is also a clk_axil edge and carries the first access.
+  task automatic core_reset(input bit access_held);
+    hold_stream = 1'b1;
     rst_n = 1'b0;
     run_shadow = 1'b0;
     run_stamp = cycle;
     irq_enable_shadow = 4'h0;
     irq_stamp = cycle;
-    repeat (8) @(negedge clk);
+    repeat (RESET_CYCLES) @(negedge clk);
+    while (axil_phase !== 1'b1) @(negedge clk);
     rst_n = 1'b1;
-    check_after_reset(1'b1, what);
+    field_ends.delete();
+    skip_cut_field = 1'b1;
+    core_access_held = access_held;
+    immediate_access = !access_held;
+    core_first_cycle = 1'b1;
   endtask
 
-  task automatic axil_reset(input string what);
+  task automatic axil_reset();
     axil_rst_n = 1'b0;
-    repeat (8) axil_cycle();
+    repeat (RESET_CYCLES) axil_cycle();
     axil_rst_n = 1'b1;
-    check_after_reset(1'b0, what);
+    immediate_access = 1'b1;
+    axil_first_edge = 1'b1;
+  endtask
+
+  // ACCESSES HELD ACROSS A RESET
+  // The case places each one where the core makes it wait (sweep or pad phase), so it is still in flight
+  // CUT_CYCLES after its handshake.
+  task automatic read_across_core_reset(input logic [12:0] address, input logic [31:0] expected, input string what);
+    int waited;
+    bit taken;
+    logic [1:0] response;
+    logic [31:0] data;
+
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    waited = 0;
+    do begin
+      taken = s_axil_arready;
+      axil_cycle();
+      if (++waited > ACCESS_LIMIT) fail($sformatf("%s: read of %h never taken", what, address));
+    end while (!taken);
+    s_axil_arvalid = 1'b0;
+    repeat (CUT_CYCLES) begin
+      if (s_axil_rvalid) fail($sformatf("%s: read of %h answered before the core reset", what, address));
+      axil_cycle();
+    end
+
+    core_reset(1'b1);
+
+    s_axil_rready = 1'b1;
+    waited = 0;
+    do begin
+      taken = s_axil_rvalid;
+      response = s_axil_rresp;
+      data = s_axil_rdata;
+      axil_cycle();
+      if (++waited > ACCESS_LIMIT) fail($sformatf("%s: read of %h gets no response after the core reset", what, address));
+    end while (!taken);
+    s_axil_rready = 1'b0;
+    if (response !== OKAY || data !== expected)
+      fail($sformatf("%s: read of %h across the core reset: %h response %b, expected %h OKAY", what, address, data,
+                     response, expected));
+  endtask
+
+  task automatic write_across_axil_reset(input logic [12:0] address, input logic [31:0] data, input string what);
+    int waited;
+    bit address_done;
+    bit data_done;
+
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!address_done || !data_done) begin
+      s_axil_awvalid = !address_done;
+      s_axil_wvalid = !data_done;
+      address_done |= s_axil_awready;
+      data_done |= s_axil_wready;
+      axil_cycle();
+      if (++waited > ACCESS_LIMIT) fail($sformatf("%s: write of %h to %h never taken", what, data, address));
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (CUT_CYCLES) begin
+      if (s_axil_bvalid) fail($sformatf("%s: write to %h answered before the AXI4-Lite reset", what, address));
+      axil_cycle();
+    end
+
+    // The core completes the write, and no response may follow the reset.
+    axil_reset();
   endtask
 
   // HOST OPERATIONS
@@ -607,9 +742,11 @@ module hmc_tb;
           if (value !== data) fail($sformatf("%s: %h reads %h, expected %h", what, address, value, data));
         end
         8'h04: while (verdicts_received < data) axil_cycle();
-        8'h05: core_reset(what);
-        8'h06: axil_reset(what);
+        8'h05: core_reset(1'b0);
+        8'h06: axil_reset();
         8'h07: axil_write(address[12:0], data, address[15:12], SLVERR, what);
+        8'h08: read_across_core_reset(address[12:0], data, what);
+        8'h09: write_across_axil_reset(address[12:0], data, what);
         default: fail($sformatf("%s: unknown kind", what));
       endcase
       ops_done++;
@@ -642,8 +779,8 @@ module hmc_tb;
     draining = 1'b1;
     repeat (DRAIN_CYCLES) @(negedge clk);
 
-    $display("%s: %0d beats, %0d verdicts, %0d host operations in %0d cycles", test, beats_accepted, verdicts_received,
-             ops_done, cycle);
+    $display("%s: %0d beats, %0d verdicts (%0d more cut off by a core reset), %0d host operations in %0d cycles", test,
+             beats_accepted, verdicts_received - verdicts_skipped, verdicts_skipped, ops_done, cycle);
     $display("FIGURE cycles %0d", cycle);
     if (long_stalls) begin
       $display("input held at frame 11 behind stalled verdicts for %0d cycles", interlock_cycles);

@@ -244,8 +244,8 @@ class Case:
     def write_error(self, at, address, data, strobe=0xF):
         self.op(hm.KIND_WRITE_ERROR, at, address, data, strobe)
 
-    def wait(self, at, fields):
-        self.op(hm.KIND_WAIT_VERDICTS, at, 0, ("fields", fields))
+    def wait(self, at, fields, more=0):
+        self.op(hm.KIND_WAIT_VERDICTS, at, 0, ("fields", fields, more))
 
     def entry(self, at, record, vmin, vmax, enable=True):
         self.write(at, hm.REF_BASE + 8 * record, vmin)
@@ -384,10 +384,22 @@ def case_virus():
     low = tuple(value ^ 0xFFF for value in high)
     tiles = [(0, 0, 47, None), (4096 - WIDTH, 4064, 0, None), (0xAA8 - 8, 0x555, 42, high),
              (0x550, 0xAA0, 21, low)]
-    for origin_x, origin_y, region, pattern in tiles:
-        case.add(virus_tile(origin_x, origin_y, region, pads, rng, pattern))
+    for number, (origin_x, origin_y, region, pattern) in enumerate(tiles):
+        start = case.add(virus_tile(origin_x, origin_y, region, pads, rng, pattern))
         case.field({})
         case.unchecked.add(len(case.intent) - 1)
+
+        # The free window of the previous field runs from the end of its pad
+        # phase (5,024 cycles after its close in the slow profile) to this
+        # field's close, so these land in that window in every profile.
+        if number:
+            free = start + 5100
+            case.read(free, hm.ADDR_STATUS)
+            case.entry(free, pads[number], int(rng.integers(0, 1 << 20)), int(rng.integers(1 << 20, 1 << 31)))
+            case.entry(free, 0x1F0 + number, 0, 0x7FFFFFFF)
+            case.entry(free, extra[number], 0, 0, enable=False)
+            case.read(free, hm.REF_BASE + 8 * pads[number] + 4)
+            case.read(free, hm.REF_BASE + 8 * extra[number])
     case.finals(records=(0x000, 0x1FF))
     return case
 
@@ -426,37 +438,56 @@ def case_reset_core():
     board = Board(404)
     case = Case("reset_core", board)
     standard_regions(board, (9, 10, 11))
-    pads_a = board.scatter(2400, 3000, [30, 31, 32, 33, 34, 35], ["good", "low", "good", "good",
-                                                                    "high", "good"])
+    pads_a = board.scatter(2400, 3000, [30, 31, 32, 33, 34, 35, 490],
+                           ["good", "low", "good", "good", "high", "good", "good"])
     pads_b = board.scatter(2448, 3000, [70, 71, 72, 73, 74, 75])
     pads_b2 = board.scatter(2448, 3032, [80, 81, 82, 83])
 
+    # first reset: in the pad phase of the first field, with a read of the
+    # reference bank waiting for the solver
     case.setup(0, pads_a + pads_b)
-    case.add(case.tile(2400, 3000, 9, True))
+    close = case.add(case.tile(2400, 3000, 9, True)) + TILE_BEATS
     case.field(expect(pads_a, absent=[pad.record for pad in pads_b]))
     case.add(case.tile(2448, 3000, 10, False))
+    case.wait(close, 0, 1)
+    case.op(hm.KIND_READ_CORE_RESET, close, hm.REF_BASE + 8 * 30 + 4)
+
+    # record 490 is still unread when the solve stops, so only the sweep clears it
+    case.setup(close, pads_a)
+    close = case.add(case.tile(2400, 3000, 9, True)) + TILE_BEATS
+    case.field(expect(pads_a))
+
+    # second reset: in mid-field with the solver idle
     reset_tile = case.add(case.tile(2448, 3032, 11, False))
-    case.read(reset_tile + 2000, hm.ADDR_FIELDS)
-    case.read(reset_tile + 2000, hm.ADDR_IRQ_STATUS)
-    case.op(hm.KIND_CORE_RESET, reset_tile + 3000)
-    case.read(reset_tile + 3000, hm.ADDR_CTRL)
-    case.read(reset_tile + 3000, hm.ADDR_FIELDS)
-    case.read(reset_tile + 3000, hm.ADDR_RATIO1)
-    case.read(reset_tile + 3000, hm.ADDR_ID)
-    case.read(reset_tile + 3000, hm.REF_BASE + 8 * 30 + 4)
+    case.wait(reset_tile + 5640, 2)
+    case.read(reset_tile + 5640, hm.ADDR_FIELDS)
+    case.read(reset_tile + 5640, hm.ADDR_IRQ_STATUS)
+    case.op(hm.KIND_CORE_RESET, reset_tile + 5640)
+
+    # entry 511 is written first and must outlive the sweep
+    case.write(reset_tile + 5640, hm.REF_BASE + 8 * 511, 1000)
+    case.read(reset_tile + 5640, hm.ADDR_STATUS)
+    case.write(reset_tile + 5640, hm.REF_BASE + 8 * 511 + 4, 1 << 31 | 2000)
+    case.read(reset_tile + 5640, hm.REF_BASE + 8 * 511)
+    case.read(reset_tile + 5640, hm.REF_BASE + 8 * 511 + 4)
+    case.read(reset_tile + 5640, hm.ADDR_CTRL)
+    case.read(reset_tile + 5640, hm.ADDR_FIELDS)
+    case.read(reset_tile + 5640, hm.ADDR_RATIO1)
+    case.read(reset_tile + 5640, hm.ADDR_ID)
+    case.read(reset_tile + 5640, hm.REF_BASE + 8 * 30 + 4)
 
     # the sweep disables every entry, so only the reprogrammed ones give verdicts
-    case.write(reset_tile + 3000, hm.ADDR_RATIO1, case.ratio1)
-    case.write(reset_tile + 3000, hm.ADDR_RATIO2, case.ratio2)
-    case.write(reset_tile + 3000, hm.ADDR_VSCALE, case.vscale)
-    case.write(reset_tile + 3000, hm.ADDR_IRQ_ENABLE, 0x3)
-    case.pad_entries(reset_tile + 3000, pads_b + pads_b2)
-    case.write(reset_tile + 3000, hm.ADDR_CTRL, 1)
-    case.read(reset_tile + 3000, hm.ADDR_CTRL)
+    case.write(reset_tile + 5640, hm.ADDR_RATIO1, case.ratio1)
+    case.write(reset_tile + 5640, hm.ADDR_RATIO2, case.ratio2)
+    case.write(reset_tile + 5640, hm.ADDR_VSCALE, case.vscale)
+    case.write(reset_tile + 5640, hm.ADDR_IRQ_ENABLE, 0x3)
+    case.pad_entries(reset_tile + 5640, pads_b + pads_b2)
+    case.write(reset_tile + 5640, hm.ADDR_CTRL, 1)
+    case.read(reset_tile + 5640, hm.ADDR_CTRL)
 
     case.add(case.tile(2448, 3000, 10, True))
-    case.field(expect(pads_b, absent=[pad.record for pad in pads_b2]))
-    case.finals(records=(30, 70))
+    case.field(expect(pads_b, absent=[pad.record for pad in pads_b2] + [511]))
+    case.finals(records=(30, 70, 511))
     return case
 
 
@@ -474,16 +505,23 @@ def case_reset_axil():
     case.write(start + 1000, hm.ADDR_IRQ_ENABLE, 0x5)
     case.write(start + 1500, hm.REF_BASE + 8 * 152, 1)
     case.op(hm.KIND_AXIL_RESET, start + 2000)
-    case.write_error(start + 2100, hm.REF_BASE + 8 * 152 + 4, 0x7FFFFFFF)
-    case.read(start + 2100, hm.ADDR_IRQ_ENABLE)
-    case.read(start + 2100, hm.REF_BASE + 8 * 152)
-    case.read(start + 2100, hm.REF_BASE + 8 * 152 + 4)
+    case.write_error(start + 2000, hm.REF_BASE + 8 * 152 + 4, 0x7FFFFFFF)
+    case.read(start + 2000, hm.ADDR_IRQ_ENABLE)
+    case.read(start + 2000, hm.REF_BASE + 8 * 152)
+    case.read(start + 2000, hm.REF_BASE + 8 * 152 + 4)
+    case.op(hm.KIND_AXIL_RESET, start + 3950)
+    case.read(start + 3950, hm.ADDR_RATIO2)
 
+    # a high half waits for the pad phase, and the reset drops its response
     close = case.add(case.tile(288, 96, 31, True))
-    case.field(expect(second, absent=[pad.record for pad in first]))
-    case.op(hm.KIND_AXIL_RESET, close - TILE_BEATS + 3950)
-    case.read(close - TILE_BEATS + 4000, hm.ADDR_RATIO2)
-    case.finals(records=(152,))
+    case.write(close, hm.REF_BASE + 8 * 160, 0)
+    case.wait(close, 0, 1)
+    case.op(hm.KIND_WRITE_AXIL_RESET, close, hm.REF_BASE + 8 * 160 + 4, 1 << 31 | 1)
+    case.read(close, hm.REF_BASE + 8 * 160 + 4)
+    outcome = expect(second, absent=[pad.record for pad in first])
+    outcome[160] = "above"
+    case.field(outcome)
+    case.finals(records=(152, 160))
     return case
 
 
@@ -755,15 +793,15 @@ def resolve_waits(case, field_verdicts):
     ops = []
     for op in case.ops:
         if op.kind == hm.KIND_WAIT_VERDICTS and isinstance(op.data, tuple):
-            fields = op.data[1]
-            op = dataclasses.replace(op, data=sum(field_verdicts[:fields]))
+            _, fields, more = op.data
+            op = dataclasses.replace(op, data=sum(field_verdicts[:fields]) + more)
         ops.append(op)
     return ops
 
 
 def simulate(case):
     probe = [op for op in case.ops if op.kind != hm.KIND_WAIT_VERDICTS]
-    field_verdicts = hm.run(case.beats, probe, LANES, hm.NOMINAL).field_verdicts
+    field_verdicts = hm.run(case.beats, probe, LANES, hm.NOMINAL, strict=False).field_verdicts
     ops = resolve_waits(case, field_verdicts)
     outcomes = {name: hm.run(case.beats, ops, LANES, timing) for name, timing in PROFILES.items()}
     return ops, outcomes
@@ -789,6 +827,17 @@ def check(case, ops, outcomes):
             problems.append("op %d: strobe bit 0 must equal address bit 12" % number)
         if op.kind != hm.KIND_FINAL_READ and op.at_beat > nominal.beats:
             problems.append("op %d waits for beat %d of %d" % (number, op.at_beat, nominal.beats))
+        if op.kind == hm.KIND_WRITE_AXIL_RESET and response != hm.OKAY:
+            problems.append("op %d: the write cut by the reset is refused in the core" % number)
+        if op.kind in (hm.KIND_CORE_RESET, hm.KIND_AXIL_RESET, hm.KIND_WRITE_AXIL_RESET):
+            after = ops[number + 1] if number + 1 < len(ops) else None
+            if (after is None or after.kind not in (hm.KIND_READ, hm.KIND_WRITE, hm.KIND_WRITE_ERROR)
+                    or after.at_beat != op.at_beat):
+                problems.append("op %d: the reset is not followed at once by an access" % number)
+
+    for name, outcome in outcomes.items():
+        if outcome.optional != nominal.optional:
+            problems.append("optional verdicts differ under %s timing" % name)
 
     alternates = []
     for index, (word, last) in enumerate(nominal.verdicts):
@@ -843,7 +892,7 @@ def write_case(folder, case, ops, nominal, alternates):
     with open(folder / "host.hex", "w") as host:
         for number, op in enumerate(ops):
             data = op.data
-            if op.kind in (hm.KIND_READ, hm.KIND_FINAL_READ):
+            if op.kind in (hm.KIND_READ, hm.KIND_FINAL_READ, hm.KIND_READ_CORE_RESET):
                 data = nominal.reads[number]
             address = op.address & 0x1FFF
             if op.kind == hm.KIND_WRITE_ERROR:
@@ -854,8 +903,8 @@ def write_case(folder, case, ops, nominal, alternates):
 
     def verdict_file(name, verdicts):
         with open(folder / name, "w") as handle:
-            for word, last in verdicts:
-                handle.write("%017x\n" % (int(last) << 64 | word))
+            for (word, last), optional in zip(verdicts, nominal.optional):
+                handle.write("%017x\n" % (int(optional) << 65 | int(last) << 64 | word))
             handle.write("f" * 17 + "\n")
 
     verdict_file("verdicts.hex", nominal.verdicts)
@@ -883,10 +932,10 @@ def main():
         failed |= bool(problems)
         write_case(pathlib.Path(args.out) / name, case, ops, nominal, alternates)
         words = [word for word, _ in nominal.verdicts]
-        print("%-12s %6d beats %4d ops %4d verdicts in %d fields (%d pass), %d alternates"
+        print("%-12s %6d beats %4d ops %4d verdicts in %d fields (%d pass), %d alternates, %d optional"
               % (name, nominal.beats, len(ops), len(words), len(nominal.field_verdicts),
                  sum(bool(word & PASS_BIT) for word in words),
-                 sum(a != v for a, v in zip(alternates, nominal.verdicts))))
+                 sum(a != v for a, v in zip(alternates, nominal.verdicts)), sum(nominal.optional)))
     return 1 if failed else 0
 
 
