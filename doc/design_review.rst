@@ -25,7 +25,8 @@ design as its row says.
        against ``clk``; the gate's latch is the only register and no reset
        touches it.
      - bench checker in every run: each AXI4-Lite output and ``irq`` changes
-       only at the bench's own 60 MHz edges; gate-level runs under sign-off
+       only across a ``clk`` edge for which ``axil_phase`` opens the gate,
+       sampled away from the edges; gate-level runs under sign-off
    * - R2
      - high
      - A region fitted in two fields (plane z = 100, then z = 300) returned

@@ -435,7 +435,7 @@ Solver schedule
 ---------------
 
 The solver's schedule does not depend on the data, so a one-tile field
-measures the worst case. Every region takes the same 71 steps, including a
+measures the worst case. Every region takes the same 72 steps, including a
 region with no write-back, whose plane is written as zero.
 
 .. list-table::
@@ -450,7 +450,7 @@ region with no write-back, whose plane is written as zero.
    * - plane fits
      - 48 regions: five reads of both banks, the fit on one multiplier, one
        plane write
-     - 48 x 71 = 3,408
+     - 48 x 72 = 3,456
    * - pads
      - 512 records, two cycles each: record and reference entry, then the
        record cleared behind while the region's plane is read

@@ -47,7 +47,7 @@ module hmc_solver (
   localparam int PRODUCT = 100;          // 66 x 34 signed product
   localparam int QUEUE = 4;              // field closes waiting for the solver
   localparam int VERDICTS = 8;           // verdict queue entries
-  localparam int REGION_STEPS = 71;
+  localparam int REGION_STEPS = 72;
 
   // Region schedule. Every step is fixed, so a field takes the same time
   // whatever its data. A multiplier pass issued at step s is in the
@@ -61,15 +61,16 @@ module hmc_solver (
   localparam int STEP_S1 = 20;
   localparam int STEP_S2 = 28;
   localparam int STEP_D = 29;
-  localparam int STEP_R = 30;            // divider start for R
+  localparam int STEP_R = 31;            // divider start for R
   localparam int STEP_A = 35;
   localparam int STEP_B = 37;
   localparam int STEP_RN_DONE = STEP_RN + 17;
   localparam int STEP_R_DONE = STEP_R + 17;
-  localparam int STEP_COEF_A = 54;
-  localparam int STEP_COEF_B = 55;
-  localparam int STEP_Q = 60;
-  localparam int STEP_C = 68;            // c leaves the accumulator
+  localparam int STEP_CLAMP = 52;        // plane shift into the clamp stage
+  localparam int STEP_COEF_A = 55;
+  localparam int STEP_COEF_B = 56;
+  localparam int STEP_Q = 61;
+  localparam int STEP_C = 69;            // c leaves the accumulator
   localparam int STEP_WRITE = REGION_STEPS - 1;
 
   typedef enum logic [2:0] {
@@ -293,7 +294,8 @@ module hmc_solver (
   logic signed [ACC-1:0] u_yy;
   logic signed [ACC-1:0] u_xz;
   logic signed [ACC-1:0] u_yz;
-  logic [ACC-1:0]     magnitude;
+  logic [ACC-1:0]     magnitude;         // |U| - 1 for a negative U
+  logic               magnitude_negative;
   logic [7:0]         magnitude_length;
   logic [7:0]         length_first;      // longest of |Uxx|, |Uxy|, |Uyy|
   logic [7:0]         length_second;     // longest of |Uxz|, |Uyz|
@@ -468,16 +470,16 @@ module hmc_solver (
         7'd32: begin mul_a = 66'(v_yz); mul_b = 34'(v_xx); mul_base = BASE_ZERO; end
         7'd33: begin mul_a = 66'(v_xz); mul_b = 34'(v_xy); mul_subtract = 1'b1; end
         // A R and B R
-        7'd48: begin mul_a = 66'(num_a); mul_b = {1'b0, recip_d}; mul_base = BASE_ZERO; end
-        7'd49: begin mul_a = 66'(num_b); mul_b = {1'b0, recip_d}; mul_base = BASE_ZERO; end
+        7'd49: begin mul_a = 66'(num_a); mul_b = {1'b0, recip_d}; mul_base = BASE_ZERO; end
+        7'd50: begin mul_a = 66'(num_b); mul_b = {1'b0, recip_d}; mul_base = BASE_ZERO; end
         // Q = (Sz << 16) - a Sx - b Sy
-        7'd55: begin mul_a = 66'(sum_x); mul_b = 34'(coef_a); mul_subtract = 1'b1; mul_base = BASE_Z; end
-        7'd56: begin mul_a = 66'(sum_y); mul_b = 34'(coef_b); mul_subtract = 1'b1; end
+        7'd56: begin mul_a = 66'(sum_x); mul_b = 34'(coef_a); mul_subtract = 1'b1; mul_base = BASE_Z; end
+        7'd57: begin mul_a = 66'(sum_y); mul_b = 34'(coef_b); mul_subtract = 1'b1; end
         // Q Rn
-        7'd61: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[31:0]}; mul_base = BASE_ZERO; end
-        7'd62: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[63:32]}; mul_digit = 2'd1; end
-        7'd63: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[95:64]}; mul_digit = 2'd2; end
-        7'd64: begin mul_a = {33'd0, recip_n}; mul_b = q_sum[129:96]; mul_digit = 2'd3; end
+        7'd62: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[31:0]}; mul_base = BASE_ZERO; end
+        7'd63: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[63:32]}; mul_digit = 2'd1; end
+        7'd64: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[95:64]}; mul_digit = 2'd2; end
+        7'd65: begin mul_a = {33'd0, recip_n}; mul_b = q_sum[129:96]; mul_digit = 2'd3; end
         default: mul_valid = 1'b0;
       endcase
     end else begin
@@ -576,7 +578,10 @@ module hmc_solver (
   // U CAPTURE AND SCALE
   logic fit_step_u;
 
-  assign magnitude_length = bit_length(magnitude);
+  // |U| = magnitude + 1 for a negative U, one bit longer when magnitude is
+  // all ones below its top, which needs no carry chain to detect.
+  assign magnitude_length = bit_length(magnitude)
+                            + 8'(magnitude_negative && ((magnitude >> 1) & ~magnitude) == '0);
   assign fit_step_u = state == FIT && (step == 7'(STEP_UXY) || step == 7'(STEP_UYY) || step == 7'(STEP_UXX)
                                        || step == 7'(STEP_UXZ) || step == 7'(STEP_UYZ));
 
@@ -588,6 +593,7 @@ module hmc_solver (
       u_xz <= '0;
       u_yz <= '0;
       magnitude <= '0;
+      magnitude_negative <= 1'b0;
       length_first <= '0;
       length_second <= '0;
       s1 <= '0;
@@ -602,7 +608,8 @@ module hmc_solver (
         default: ;
       endcase
       if (fit_step_u) begin
-        magnitude <= acc[ACC-1] ? -acc : acc;
+        magnitude <= acc ^ {ACC{acc[ACC-1]}};
+        magnitude_negative <= acc[ACC-1];
       end
       if (step == 7'd0) begin
         length_first <= '0;
@@ -617,27 +624,17 @@ module hmc_solver (
     end
   end
 
-  // V = U >> s, one a cycle on a shared shifter
-  logic signed [ACC-1:0] shift_in;
-  logic [7:0]            shift_by;
+  // V = U >> s, one a cycle on a shared shifter fed from registers
+  logic signed [ACC-1:0] scale_in;
+  logic [7:0]            scale_by;
   logic signed [30:0]    scaled;
 
-  always_comb begin
-    shift_in = u_xx;
-    shift_by = s1;
-    case (step)
-      7'd22: shift_in = u_xy;
-      7'd23: shift_in = u_yy;
-      7'(STEP_S2 + 1): begin shift_in = u_xz; shift_by = s2; end
-      7'(STEP_S2 + 2): begin shift_in = u_yz; shift_by = s2; end
-      default: ;
-    endcase
-  end
-
-  assign scaled = 31'(shift_in >>> shift_by);
+  assign scaled = 31'(scale_in >>> scale_by);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      scale_in <= '0;
+      scale_by <= '0;
       v_xx <= '0;
       v_xy <= '0;
       v_yy <= '0;
@@ -645,9 +642,17 @@ module hmc_solver (
       v_yz <= '0;
     end else if (state == FIT) begin
       case (step)
-        7'd21: v_xx <= scaled;
-        7'd22: v_xy <= scaled;
-        7'd23: v_yy <= scaled;
+        7'(STEP_S1): begin scale_in <= u_xx; scale_by <= excess(length_first); end
+        7'(STEP_S1 + 1): scale_in <= u_xy;
+        7'(STEP_S1 + 2): scale_in <= u_yy;
+        7'(STEP_S2): begin scale_in <= u_xz; scale_by <= excess(length_second); end
+        7'(STEP_S2 + 1): scale_in <= u_yz;
+        default: ;
+      endcase
+      case (step)
+        7'(STEP_S1 + 1): v_xx <= scaled;
+        7'(STEP_S1 + 2): v_xy <= scaled;
+        7'(STEP_S1 + 3): v_yy <= scaled;
         7'(STEP_S2 + 1): v_xz <= scaled;
         7'(STEP_S2 + 2): v_yz <= scaled;
         default: ;
@@ -668,8 +673,8 @@ module hmc_solver (
       if (step == 7'(STEP_D)) begin
         det <= acc[62:0];
         det_positive <= !acc[ACC-1] && acc != '0;
-        det_length <= 7'(bit_length(ACC'(acc[62:0])));
       end
+      if (step == 7'(STEP_D + 1)) det_length <= 7'(bit_length(ACC'(det)));
       if (step == 7'(STEP_R)) begin
         plane_shift <= 10'(det_length) + 10'sd15 + 10'(s1) - 10'(s2);
       end
@@ -695,9 +700,20 @@ module hmc_solver (
   logic [66:0] less3;
   logic [65:0] top_bit;
 
-  assign divide_start = state == FIT && (step == 7'(STEP_RN) || step == 7'(STEP_R));
-  assign divide_by = step == 7'(STEP_RN) ? sum_n[62:0] : det;
-  assign divide_length = step == 7'(STEP_RN) ? n_length : det_length;
+  logic        divide_n;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_start <= 1'b0;
+      divide_n <= 1'b0;
+    end else begin
+      divide_start <= state == FIT && (step == 7'(STEP_RN - 1) || step == 7'(STEP_R - 1));
+      divide_n <= step == 7'(STEP_RN - 1);
+    end
+  end
+
+  assign divide_by = divide_n ? sum_n[62:0] : det;
+  assign divide_length = divide_n ? n_length : det_length;
   assign top_bit = divide_length == '0 ? '0 : 66'(1) << (divide_length - 7'd1);
   assign remainder4 = remainder << 2;
   assign less1 = {1'b0, remainder4} - {1'b0, divisor};
@@ -746,26 +762,44 @@ module hmc_solver (
 
   // SHIFT AND CLAMP
   // A left shift (a negative plane shift) of 32 or more saturates any
-  // non-zero product, so it is folded into an out-of-range value.
-  logic signed [9:0]     clamp_shift;
+  // non-zero product, so it is folded into an out-of-range value. The
+  // amounts sit in registers before the accumulator value arrives.
   logic                  clamp_wide;
   logic signed [ACC-1:0] shifted;
   logic signed [ACC-1:0] shifted_next;
   logic                  shifted_wide;
-  logic [9:0]            left;
+  logic [7:0]            clamp_right;
+  logic [4:0]            clamp_left;
+  logic [1:0]            clamp_mode;     // 0 right, 1 left, 2 saturate
+  logic [9:0]            plane_left;
 
-  assign clamp_wide = state == FIT && step == 7'(STEP_C);
-  assign clamp_shift = clamp_wide ? 10'(n_length) + 10'sd31 : plane_shift;
-  assign left = -clamp_shift;
+  assign plane_left = -plane_shift;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_wide <= 1'b0;
+      clamp_right <= '0;
+      clamp_left <= '0;
+      clamp_mode <= '0;
+    end else if (state == FIT) begin
+      clamp_wide <= step == 7'(STEP_C - 1);
+      if (step == 7'(STEP_C - 1)) begin
+        clamp_right <= 8'(n_length) + 8'd31;
+        clamp_mode <= 2'd0;
+      end else if (step == 7'(STEP_CLAMP)) begin
+        clamp_right <= plane_shift > 10'sd135 ? 8'd135 : 8'(plane_shift);
+        clamp_left <= 5'(plane_left);
+        clamp_mode <= !plane_shift[9] ? 2'd0 : plane_left >= 10'd32 ? 2'd2 : 2'd1;
+      end
+    end
+  end
 
   always_comb begin
-    if (!clamp_shift[9]) begin
-      shifted_next = acc >>> (clamp_shift > 10'sd135 ? 10'd135 : clamp_shift);
-    end else if (left >= 10'd32) begin
-      shifted_next = acc == '0 ? '0 : (acc[ACC-1] ? -(ACC'(1) <<< 100) : (ACC'(1) <<< 100));
-    end else begin
-      shifted_next = acc <<< left;
-    end
+    case (clamp_mode)
+      2'd0: shifted_next = acc >>> clamp_right;
+      2'd1: shifted_next = acc <<< clamp_left;
+      default: shifted_next = acc == '0 ? '0 : (acc[ACC-1] ? -(ACC'(1) <<< 100) : (ACC'(1) <<< 100));
+    endcase
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
