@@ -218,12 +218,13 @@ def check_scan(block):
         length = 0
         last = None
         while True:
-            sinks = [s for s in driven_sinks(net, set()) if s[0] == "flop"]
-            ports = [s for s in driven_sinks(net, set()) if s[0] == "port"]
-            if last is not None and ports:
-                names = [p[1].getName() for p in ports]
-                if f"scan_out[{chain}]" not in names:
-                    problems.append(f"chain {chain} ends on {names}")
+            reached = driven_sinks(net, set())
+            sinks = [s for s in reached if s[0] == "flop"]
+            # A flop may also drive functional outputs, but no other chain's scan output.
+            strays = [p[1].getName() for p in reached
+                      if p[0] == "port" and p[1].getName().startswith("scan_out") and p[1].getName() != f"scan_out[{chain}]"]
+            if strays:
+                problems.append(f"chain {chain} reaches {strays}")
             if not sinks:
                 break
             if len(sinks) > 1:

@@ -52,8 +52,9 @@ export POST_PDN_TCL = $(HMC_FLOW)/check_grid.tcl
 
 # PLACEMENT
 # Placement is not timing-driven, since the scan flops are rewired after
-# global placement.
-export PLACE_DENSITY ?= 0.45
+# global placement. The cells fill about half the area left beside the macros
+# and their blockages, so the density must stay above that.
+export PLACE_DENSITY ?= 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HMC_FLOW)/scan_stitch.tcl

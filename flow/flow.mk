@@ -1,6 +1,6 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_VARIANT ?= base
-FLOW_WORK = $(FLOW_ROOT)/build/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hmc/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_HOME ?= /opt/orfs/flow
@@ -53,23 +53,35 @@ place: floorplan
 	$(call flow_stage,place,$(FLOW_RESULTS)/3_place.odb,$(PLACE_INPUTS),,$(ORFS) do-place)
 
 # FLOORPLAN CHECK
-FLOW_CHECK = openroad -python -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/check_floorplan.py
+FLOW_PYTHON = openroad -python -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_CHECK = $(FLOW_PYTHON) $(FLOW_ROOT)/flow/check_floorplan.py
+FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
 
 check-floorplan:
-	$(FLOW_CHECK) $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/config.mk
+	$(FLOW_CHECK) $(FLOW_PLACED) $(FLOW_ROOT)/flow/config.mk
 
-# The fixture asks for a signal layer above Metal5, which the check must refuse.
-check-floorplan-bad:
-	@if $(FLOW_CHECK) $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/tests/floorplan/wrong_layer.mk \
-	    > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
-	  echo "check-floorplan-bad: the check passed a settings file with the wrong top layer"; exit 1; \
-	elif grep -q 'FAIL routing_layers' $(FLOW_WORK)/check_floorplan_bad.log; then \
-	  echo "check-floorplan-bad: refused as expected"; \
+# A bad input passes only when the check exits 1 and names the rule it breaks.
+# Exit 2 is a crash or an unreadable input, which proves nothing.
+# $(1) fixture, $(2) database, $(3) settings, $(4) rule
+define flow_refused
+	@log=$(FLOW_WORK)/check_floorplan_$(1).log; \
+	$(FLOW_CHECK) $(2) $(3) > $$log 2>&1; status=$$?; \
+	if [ $$status = 0 ]; then \
+	  echo "check-floorplan-bad: $(1) passed the check"; exit 1; \
+	elif [ $$status = 1 ] && grep -q '^FAIL $(4):' $$log; then \
+	  echo "check-floorplan-bad: $(1) refused by $(4)"; \
 	else \
-	  cat $(FLOW_WORK)/check_floorplan_bad.log; \
-	  echo "check-floorplan-bad: the check failed for another reason"; exit 1; \
+	  cat $$log; echo "check-floorplan-bad: $(1) failed for another reason (exit $$status)"; exit 1; \
 	fi
+endef
+
+# The first fixture asks for signals above Metal5. The second turns the
+# reference bank half a turn in a copy of the placed database.
+check-floorplan-bad:
+	$(call flow_refused,wrong_layer,$(FLOW_PLACED),$(FLOW_ROOT)/tests/floorplan/wrong_layer.mk,routing_layers)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/tests/floorplan/rotated_macro.py $(FLOW_PLACED) $(FLOW_WORK)/rotated_macro.odb
+	$(call flow_refused,rotated_macro,$(FLOW_WORK)/rotated_macro.odb,$(FLOW_ROOT)/flow/config.mk,macro_placement)
 
 # EARLY SIGN-OFF
 early:
-	cd $(FLOW_ROOT) && signoff run signoff/hmc.toml --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_WORK)/early
+	cd $(FLOW_ROOT) && signoff run signoff/hmc.toml --early $(FLOW_PLACED) -j $(FLOW_THREADS) --out $(FLOW_WORK)/early

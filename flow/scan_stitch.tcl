@@ -99,11 +99,43 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend chain_flops $order
 }
 
+# SCAN INPUT BUFFERS
+# The scan inputs drive nothing before stitching, so the port buffering ahead
+# of global placement passed them over. Each gets a buffer at its pin.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set chain_inputs {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set name "scan_in\[$chain\]"
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} { utl::error FLW 931 "no port $name" }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_port_$chain"]
+    $term connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend chain_inputs [[iterm_of [[lindex $loads 0] getInst] X] getNet]
+    continue
+  }
+  if {[llength $loads]} {
+    utl::error FLW 938 "$name already drives [llength $loads] pins"
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [iterm_of $buffer A] connect $net
+  [iterm_of $buffer X] connect $buffered
+  set pin_box [$term getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  lappend chain_inputs $buffered
+}
+
 # STITCH
 set tie_cells {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $chain_flops $chain]
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [lindex $chain_inputs $chain]
   foreach inst $order {
     set scan_data [iterm_of $inst SCD]
     $scan_data disconnect
@@ -157,3 +189,6 @@ foreach order $chain_flops { incr stitched [llength $order] }
 if {$stitched != $total} {
   utl::error FLW 937 "stitched $stitched of $total scan flops"
 }
+
+# New buffers need their supplies.
+global_connect
