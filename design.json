@@ -16,6 +16,7 @@
     "rtl/hmc_moments_acc.sv",
     "rtl/hmc_moments.sv",
     "rtl/hmc_pad_tracker.sv",
+    "rtl/hmc_solver_add.sv",
     "rtl/hmc_solver_mul.sv",
     "rtl/hmc_solver.sv",
     "rtl/hmc_verdict_out.sv",

@@ -189,8 +189,8 @@ module hmc_solver (
   logic       drain_done;
   logic [3:0] in_flight;
   logic [3:0] verdict_count;
-  logic [12:0] record_stage;
-  logic [13:0] at;                       // a record is at step k of the pipeline
+  logic [13:0] record_stage;
+  logic [14:0] at;                       // a record is at step k of the pipeline
 
   assign record_issue = state == RECORDS && !records_issued && !record_clear
                         && 5'(in_flight) + 5'(verdict_count) < 5'(VERDICTS);
@@ -406,12 +406,62 @@ module hmc_solver (
     BASE_CN                              // c * n of a pad record
   } base_t;
 
-  logic signed [65:0] mul_a;
-  logic signed [33:0] mul_b;
-  logic               mul_valid;
-  logic               mul_subtract;
-  logic [1:0]         mul_digit;         // product weight 2^(32 * digit)
-  base_t              mul_base;
+  typedef enum logic [3:0] {
+    A_NONE,
+    A_N,
+    A_X,
+    A_Y,
+    A_VXX,
+    A_VXY,
+    A_VXZ,
+    A_VYZ,
+    A_NUM_A,
+    A_NUM_B,
+    A_RN,
+    A_PAD_X,
+    A_PAD_Y
+  } operand_a_t;
+
+  typedef enum logic [4:0] {
+    B_NONE,
+    B_COEF_A,
+    B_COEF_B,
+    B_Q0,
+    B_Q1,
+    B_Q2,
+    B_Q3,
+    B_RD,
+    B_VXX,
+    B_VXY,
+    B_VYY,
+    B_XX_HIGH,
+    B_XX_LOW,
+    B_XY_HIGH,
+    B_XY_LOW,
+    B_XZ_HIGH,
+    B_XZ_LOW,
+    B_X_HIGH,
+    B_X_LOW,
+    B_YY_HIGH,
+    B_YY_LOW,
+    B_YZ_HIGH,
+    B_YZ_LOW,
+    B_Y_HIGH,
+    B_Y_LOW,
+    B_Z_HIGH,
+    B_Z_LOW,
+    B_PAD_A,
+    B_PAD_B
+  } operand_b_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       subtract;
+    logic [1:0] digit;                   // product weight 2^(32 * digit)
+    base_t      base;
+    operand_a_t a;
+    operand_b_t b;
+  } issue_t;
 
   function automatic logic signed [33:0] low_digit(input logic [63:0] word);
     return {2'b00, word[31:0]};
@@ -426,74 +476,136 @@ module hmc_solver (
   logic [31:0]        pad_sx;
   logic [31:0]        pad_sy;
 
+  // The schedule is decoded a cycle ahead into registered operand selects,
+  // so the operand multiplexers switch on flops and not on the step count.
+  issue_t             next;
+  issue_t             issue;
+  logic [6:0]         step_ahead;
+  logic signed [65:0] mul_a;
+  logic signed [33:0] mul_b;
+
+  assign step_ahead = step + 7'd1;
+
   always_comb begin
-    mul_valid = 1'b1;
-    mul_subtract = 1'b0;
-    mul_digit = 2'd0;
-    mul_base = BASE_ACC;
-    mul_a = '0;
-    mul_b = '0;
+    next = '{valid: 1'b1, subtract: 1'b0, digit: 2'd0, base: BASE_ACC, a: A_NONE, b: B_NONE};
     if (state == FIT) begin
-      case (step)
+      case (step_ahead)
         // Uxy = n Sxy - Sx Sy
-        7'd3:  begin mul_a = 66'(sum_n); mul_b = low_digit(sum_xy); mul_base = BASE_ZERO; end
-        7'd4:  begin mul_a = 66'(sum_n); mul_b = high_digit(sum_xy); mul_digit = 2'd1; end
-        7'd5:  begin mul_a = 66'(sum_x); mul_b = low_digit(sum_y); mul_subtract = 1'b1; end
-        7'd6:  begin mul_a = 66'(sum_x); mul_b = high_digit(sum_y); mul_subtract = 1'b1; mul_digit = 2'd1; end
+        7'd3: begin next.a = A_N; next.b = B_XY_LOW; next.base = BASE_ZERO; end
+        7'd4: begin next.a = A_N; next.b = B_XY_HIGH; next.digit = 2'd1; end
+        7'd5: begin next.a = A_X; next.b = B_Y_LOW; next.subtract = 1'b1; end
+        7'd6: begin next.a = A_X; next.b = B_Y_HIGH; next.subtract = 1'b1; next.digit = 2'd1; end
         // Uyy = n Syy - Sy Sy
-        7'd7:  begin mul_a = 66'(sum_n); mul_b = low_digit(sum_yy); mul_base = BASE_ZERO; end
-        7'd8:  begin mul_a = 66'(sum_n); mul_b = high_digit(sum_yy); mul_digit = 2'd1; end
-        7'd9:  begin mul_a = 66'(sum_y); mul_b = low_digit(sum_y); mul_subtract = 1'b1; end
-        7'd10: begin mul_a = 66'(sum_y); mul_b = high_digit(sum_y); mul_subtract = 1'b1; mul_digit = 2'd1; end
+        7'd7: begin next.a = A_N; next.b = B_YY_LOW; next.base = BASE_ZERO; end
+        7'd8: begin next.a = A_N; next.b = B_YY_HIGH; next.digit = 2'd1; end
+        7'd9: begin next.a = A_Y; next.b = B_Y_LOW; next.subtract = 1'b1; end
+        7'd10: begin next.a = A_Y; next.b = B_Y_HIGH; next.subtract = 1'b1; next.digit = 2'd1; end
         // Uxx = n Sxx - Sx Sx
-        7'd11: begin mul_a = 66'(sum_n); mul_b = low_digit(sum_xx); mul_base = BASE_ZERO; end
-        7'd12: begin mul_a = 66'(sum_n); mul_b = high_digit(sum_xx); mul_digit = 2'd1; end
-        7'd13: begin mul_a = 66'(sum_x); mul_b = low_digit(sum_x); mul_subtract = 1'b1; end
-        7'd14: begin mul_a = 66'(sum_x); mul_b = high_digit(sum_x); mul_subtract = 1'b1; mul_digit = 2'd1; end
+        7'd11: begin next.a = A_N; next.b = B_XX_LOW; next.base = BASE_ZERO; end
+        7'd12: begin next.a = A_N; next.b = B_XX_HIGH; next.digit = 2'd1; end
+        7'd13: begin next.a = A_X; next.b = B_X_LOW; next.subtract = 1'b1; end
+        7'd14: begin next.a = A_X; next.b = B_X_HIGH; next.subtract = 1'b1; next.digit = 2'd1; end
         // Uxz = n Sxz - Sx Sz
-        7'd15: begin mul_a = 66'(sum_n); mul_b = low_digit(sum_xz); mul_base = BASE_ZERO; end
-        7'd16: begin mul_a = 66'(sum_n); mul_b = high_digit(sum_xz); mul_digit = 2'd1; end
-        7'd17: begin mul_a = 66'(sum_x); mul_b = low_digit(sum_z); mul_subtract = 1'b1; end
-        7'd18: begin mul_a = 66'(sum_x); mul_b = high_digit(sum_z); mul_subtract = 1'b1; mul_digit = 2'd1; end
+        7'd15: begin next.a = A_N; next.b = B_XZ_LOW; next.base = BASE_ZERO; end
+        7'd16: begin next.a = A_N; next.b = B_XZ_HIGH; next.digit = 2'd1; end
+        7'd17: begin next.a = A_X; next.b = B_Z_LOW; next.subtract = 1'b1; end
+        7'd18: begin next.a = A_X; next.b = B_Z_HIGH; next.subtract = 1'b1; next.digit = 2'd1; end
         // Uyz = n Syz - Sy Sz
-        7'd19: begin mul_a = 66'(sum_n); mul_b = low_digit(sum_yz); mul_base = BASE_ZERO; end
-        7'd20: begin mul_a = 66'(sum_n); mul_b = high_digit(sum_yz); mul_digit = 2'd1; end
-        7'd21: begin mul_a = 66'(sum_y); mul_b = low_digit(sum_z); mul_subtract = 1'b1; end
-        7'd22: begin mul_a = 66'(sum_y); mul_b = high_digit(sum_z); mul_subtract = 1'b1; mul_digit = 2'd1; end
+        7'd19: begin next.a = A_N; next.b = B_YZ_LOW; next.base = BASE_ZERO; end
+        7'd20: begin next.a = A_N; next.b = B_YZ_HIGH; next.digit = 2'd1; end
+        7'd21: begin next.a = A_Y; next.b = B_Z_LOW; next.subtract = 1'b1; end
+        7'd22: begin next.a = A_Y; next.b = B_Z_HIGH; next.subtract = 1'b1; next.digit = 2'd1; end
         // D = Vxx Vyy - Vxy Vxy
-        7'd24: begin mul_a = 66'(v_xx); mul_b = 34'(v_yy); mul_base = BASE_ZERO; end
-        7'd25: begin mul_a = 66'(v_xy); mul_b = 34'(v_xy); mul_subtract = 1'b1; end
+        7'd24: begin next.a = A_VXX; next.b = B_VYY; next.base = BASE_ZERO; end
+        7'd25: begin next.a = A_VXY; next.b = B_VXY; next.subtract = 1'b1; end
         // A = Vxz Vyy - Vyz Vxy
-        7'd30: begin mul_a = 66'(v_xz); mul_b = 34'(v_yy); mul_base = BASE_ZERO; end
-        7'd31: begin mul_a = 66'(v_yz); mul_b = 34'(v_xy); mul_subtract = 1'b1; end
+        7'd30: begin next.a = A_VXZ; next.b = B_VYY; next.base = BASE_ZERO; end
+        7'd31: begin next.a = A_VYZ; next.b = B_VXY; next.subtract = 1'b1; end
         // B = Vyz Vxx - Vxz Vxy
-        7'd32: begin mul_a = 66'(v_yz); mul_b = 34'(v_xx); mul_base = BASE_ZERO; end
-        7'd33: begin mul_a = 66'(v_xz); mul_b = 34'(v_xy); mul_subtract = 1'b1; end
+        7'd32: begin next.a = A_VYZ; next.b = B_VXX; next.base = BASE_ZERO; end
+        7'd33: begin next.a = A_VXZ; next.b = B_VXY; next.subtract = 1'b1; end
         // A R and B R
-        7'd49: begin mul_a = 66'(num_a); mul_b = {1'b0, recip_d}; mul_base = BASE_ZERO; end
-        7'd50: begin mul_a = 66'(num_b); mul_b = {1'b0, recip_d}; mul_base = BASE_ZERO; end
+        7'd49: begin next.a = A_NUM_A; next.b = B_RD; next.base = BASE_ZERO; end
+        7'd50: begin next.a = A_NUM_B; next.b = B_RD; next.base = BASE_ZERO; end
         // Q = (Sz << 16) - a Sx - b Sy
-        7'd56: begin mul_a = 66'(sum_x); mul_b = 34'(coef_a); mul_subtract = 1'b1; mul_base = BASE_Z; end
-        7'd57: begin mul_a = 66'(sum_y); mul_b = 34'(coef_b); mul_subtract = 1'b1; end
+        7'd56: begin next.a = A_X; next.b = B_COEF_A; next.subtract = 1'b1; next.base = BASE_Z; end
+        7'd57: begin next.a = A_Y; next.b = B_COEF_B; next.subtract = 1'b1; end
         // Q Rn
-        7'd62: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[31:0]}; mul_base = BASE_ZERO; end
-        7'd63: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[63:32]}; mul_digit = 2'd1; end
-        7'd64: begin mul_a = {33'd0, recip_n}; mul_b = {2'b00, q_sum[95:64]}; mul_digit = 2'd2; end
-        7'd65: begin mul_a = {33'd0, recip_n}; mul_b = q_sum[129:96]; mul_digit = 2'd3; end
-        default: mul_valid = 1'b0;
+        7'd62: begin next.a = A_RN; next.b = B_Q0; next.base = BASE_ZERO; end
+        7'd63: begin next.a = A_RN; next.b = B_Q1; next.digit = 2'd1; end
+        7'd64: begin next.a = A_RN; next.b = B_Q2; next.digit = 2'd2; end
+        7'd65: begin next.a = A_RN; next.b = B_Q3; next.digit = 2'd3; end
+        default: next.valid = 1'b0;
       endcase
     end else begin
       // corr = c n + a Sx + b Sy, two passes a record
-      mul_valid = at[4] || at[5];
-      if (at[4]) begin
-        mul_a = {34'd0, pad_sx};
-        mul_b = 34'(pad_a);
-        mul_base = BASE_CN;
+      next.valid = at[3] || at[4];
+      if (at[3]) begin
+        next.a = A_PAD_X;
+        next.b = B_PAD_A;
+        next.base = BASE_CN;
       end else begin
-        mul_a = {34'd0, pad_sy};
-        mul_b = 34'(pad_b);
+        next.a = A_PAD_Y;
+        next.b = B_PAD_B;
       end
     end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue <= '{valid: 1'b0, subtract: 1'b0, digit: 2'd0, base: BASE_ACC, a: A_NONE, b: B_NONE};
+    end else begin
+      issue <= next;
+    end
+  end
+
+  always_comb begin
+    case (issue.a)
+      A_N: mul_a = 66'(sum_n);
+      A_X: mul_a = 66'(sum_x);
+      A_Y: mul_a = 66'(sum_y);
+      A_VXX: mul_a = 66'(v_xx);
+      A_VXY: mul_a = 66'(v_xy);
+      A_VXZ: mul_a = 66'(v_xz);
+      A_VYZ: mul_a = 66'(v_yz);
+      A_NUM_A: mul_a = 66'(num_a);
+      A_NUM_B: mul_a = 66'(num_b);
+      A_RN: mul_a = {33'd0, recip_n};
+      A_PAD_X: mul_a = {34'd0, pad_sx};
+      A_PAD_Y: mul_a = {34'd0, pad_sy};
+      default: mul_a = '0;
+    endcase
+    case (issue.b)
+      B_COEF_A: mul_b = 34'(coef_a);
+      B_COEF_B: mul_b = 34'(coef_b);
+      B_Q0: mul_b = {2'b00, q_sum[31:0]};
+      B_Q1: mul_b = {2'b00, q_sum[63:32]};
+      B_Q2: mul_b = {2'b00, q_sum[95:64]};
+      B_Q3: mul_b = q_sum[129:96];
+      B_RD: mul_b = {1'b0, recip_d};
+      B_VXX: mul_b = 34'(v_xx);
+      B_VXY: mul_b = 34'(v_xy);
+      B_VYY: mul_b = 34'(v_yy);
+      B_XX_HIGH: mul_b = high_digit(sum_xx);
+      B_XX_LOW: mul_b = low_digit(sum_xx);
+      B_XY_HIGH: mul_b = high_digit(sum_xy);
+      B_XY_LOW: mul_b = low_digit(sum_xy);
+      B_XZ_HIGH: mul_b = high_digit(sum_xz);
+      B_XZ_LOW: mul_b = low_digit(sum_xz);
+      B_X_HIGH: mul_b = high_digit(sum_x);
+      B_X_LOW: mul_b = low_digit(sum_x);
+      B_YY_HIGH: mul_b = high_digit(sum_yy);
+      B_YY_LOW: mul_b = low_digit(sum_yy);
+      B_YZ_HIGH: mul_b = high_digit(sum_yz);
+      B_YZ_LOW: mul_b = low_digit(sum_yz);
+      B_Y_HIGH: mul_b = high_digit(sum_y);
+      B_Y_LOW: mul_b = low_digit(sum_y);
+      B_Z_HIGH: mul_b = high_digit(sum_z);
+      B_Z_LOW: mul_b = low_digit(sum_z);
+      B_PAD_A: mul_b = 34'(pad_a);
+      B_PAD_B: mul_b = 34'(pad_b);
+      default: mul_b = '0;
+    endcase
   end
 
   // MULTIPLIER
@@ -527,12 +639,21 @@ module hmc_solver (
       control_3 <= '0;
       product <= '0;
     end else begin
-      control_1 <= {mul_valid, mul_subtract, mul_base};
+      control_1 <= {issue.valid, issue.subtract, issue.base};
       control_2 <= control_1;
       control_3 <= control_2;
-      product <= partial_sum + partial_carry;
+      product <= product_next;
     end
   end
+
+  logic [PRODUCT-1:0] product_next;
+
+  hmc_solver_add #(.WIDTH(PRODUCT)) u_product_add (
+    .a        (partial_sum),
+    .b        (partial_carry),
+    .carry_in (1'b0),
+    .sum      (product_next)
+  );
 
   // The digit rides with the control word through the two multiplier stages.
   logic [1:0] digit_1;
@@ -545,7 +666,7 @@ module hmc_solver (
       digit_2 <= '0;
       digit_3 <= '0;
     end else begin
-      digit_1 <= mul_digit;
+      digit_1 <= issue.digit;
       digit_2 <= digit_1;
       digit_3 <= digit_2;
     end
@@ -556,7 +677,16 @@ module hmc_solver (
   logic signed [ACC-1:0] base;
   logic signed [63:0]    cn;
 
+  logic [ACC-1:0] acc_next;
+
   assign weighted = ACC'($signed(product)) <<< (32 * digit_3);
+
+  hmc_solver_add #(.WIDTH(ACC)) u_acc_add (
+    .a        (base),
+    .b        (weighted ^ {ACC{control_3[2]}}),
+    .carry_in (control_3[2]),
+    .sum      (acc_next)
+  );
 
   always_comb begin
     case (base_t'(control_3[1:0]))
@@ -571,7 +701,7 @@ module hmc_solver (
     if (!rst_n) begin
       acc <= '0;
     end else if (control_3[3]) begin
-      acc <= control_3[2] ? base - weighted : base + weighted;
+      acc <= acc_next;
     end
   end
 
@@ -628,8 +758,24 @@ module hmc_solver (
   logic signed [ACC-1:0] scale_in;
   logic [7:0]            scale_by;
   logic signed [30:0]    scaled;
+  logic [4:0]            scale_pick;     // xx, xy, yy, xz, yz into the shifter
+  logic [4:0]            scale_done;     // the same a cycle later, out of it
 
   assign scaled = 31'(scale_in >>> scale_by);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_pick <= '0;
+      scale_done <= '0;
+    end else begin
+      scale_pick[0] <= state == FIT && step_ahead == 7'(STEP_S1);
+      scale_pick[1] <= state == FIT && step_ahead == 7'(STEP_S1 + 1);
+      scale_pick[2] <= state == FIT && step_ahead == 7'(STEP_S1 + 2);
+      scale_pick[3] <= state == FIT && step_ahead == 7'(STEP_S2);
+      scale_pick[4] <= state == FIT && step_ahead == 7'(STEP_S2 + 1);
+      scale_done <= scale_pick;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -640,23 +786,18 @@ module hmc_solver (
       v_yy <= '0;
       v_xz <= '0;
       v_yz <= '0;
-    end else if (state == FIT) begin
-      case (step)
-        7'(STEP_S1): begin scale_in <= u_xx; scale_by <= excess(length_first); end
-        7'(STEP_S1 + 1): scale_in <= u_xy;
-        7'(STEP_S1 + 2): scale_in <= u_yy;
-        7'(STEP_S2): begin scale_in <= u_xz; scale_by <= excess(length_second); end
-        7'(STEP_S2 + 1): scale_in <= u_yz;
-        default: ;
-      endcase
-      case (step)
-        7'(STEP_S1 + 1): v_xx <= scaled;
-        7'(STEP_S1 + 2): v_xy <= scaled;
-        7'(STEP_S1 + 3): v_yy <= scaled;
-        7'(STEP_S2 + 1): v_xz <= scaled;
-        7'(STEP_S2 + 2): v_yz <= scaled;
-        default: ;
-      endcase
+    end else begin
+      if (scale_pick != '0) begin
+        scale_in <= ({ACC{scale_pick[0]}} & u_xx) | ({ACC{scale_pick[1]}} & u_xy) | ({ACC{scale_pick[2]}} & u_yy)
+                    | ({ACC{scale_pick[3]}} & u_xz) | ({ACC{scale_pick[4]}} & u_yz);
+      end
+      if (scale_pick[0]) scale_by <= excess(length_first);
+      if (scale_pick[3]) scale_by <= excess(length_second);
+      if (scale_done[0]) v_xx <= scaled;
+      if (scale_done[1]) v_xy <= scaled;
+      if (scale_done[2]) v_yy <= scaled;
+      if (scale_done[3]) v_xz <= scaled;
+      if (scale_done[4]) v_yz <= scaled;
     end
   end
 
@@ -716,9 +857,17 @@ module hmc_solver (
   assign divide_length = divide_n ? n_length : det_length;
   assign top_bit = divide_length == '0 ? '0 : 66'(1) << (divide_length - 7'd1);
   assign remainder4 = remainder << 2;
-  assign less1 = {1'b0, remainder4} - {1'b0, divisor};
-  assign less2 = {1'b0, remainder4} - {divisor, 1'b0};
-  assign less3 = {1'b0, remainder4} - {1'b0, divisor3};
+  hmc_solver_add #(.WIDTH(67)) u_less1 (
+    .a({1'b0, remainder4}), .b(~{1'b0, divisor}), .carry_in(1'b1), .sum(less1)
+  );
+
+  hmc_solver_add #(.WIDTH(67)) u_less2 (
+    .a({1'b0, remainder4}), .b(~{divisor, 1'b0}), .carry_in(1'b1), .sum(less2)
+  );
+
+  hmc_solver_add #(.WIDTH(67)) u_less3 (
+    .a({1'b0, remainder4}), .b(~{1'b0, divisor3}), .carry_in(1'b1), .sum(less3)
+  );
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -860,13 +1009,15 @@ module hmc_solver (
   logic [31:0]        stage_y [2:3];
   logic [8:0]         issued_index [0:1];
   logic signed [47:0] plane_c;
-  logic signed [55:0] cn_low;
-  logic signed [55:0] cn_high;
+  logic [63:0]        cn_sum;
+  logic [63:0]        cn_carry;
+  logic [63:0]        cn_next;
   logic signed [50:0] raw;               // |corr| < 2^65, so |raw| < 2^50
-  logic signed [59:0] volume_low;
-  logic signed [59:0] volume_high;
+  logic [50:0]        raw_next;
+  logic [67:0]        volume_sum;
+  logic [67:0]        volume_carry;
   logic signed [31:0] volume;
-  logic signed [67:0] volume_full;
+  logic [67:0]        volume_full;
   logic signed [55:0] volume_scaled;
 
   assign pad_a = mom_read0[31:0];
@@ -874,8 +1025,52 @@ module hmc_solver (
   assign plane_c = mom_read1[47:0];
   assign pad_sx = stage_x[3];
   assign pad_sy = stage_y[3];
-  assign volume_full = 68'(volume_low) + (68'(volume_high) <<< 8);
-  assign volume_scaled = 56'(volume_full >>> 12);
+  assign volume_scaled = 56'($signed(volume_full) >>> 12);
+
+  hmc_solver_add #(.WIDTH(51)) u_raw_add (
+    .a(51'(stage_z[7])), .b(~51'(acc >>> 16)), .carry_in(1'b1), .sum(raw_next)
+  );
+
+  // c n and raw VSCALE on small multipliers, resolved a cycle later
+  hmc_solver_mul #(
+    .A_WIDTH (48),
+    .B_WIDTH (18),
+    .WIDTH   (64)
+  ) u_cn_mul (
+    .clk    (gated_clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      (plane_c),
+    .b      ({2'b00, stage_count[3]}),
+    .negate (1'b0),
+    .addend ('0),
+    .sum    (cn_sum),
+    .carry  (cn_carry)
+  );
+
+  hmc_solver_add #(.WIDTH(64)) u_cn_add (
+    .a(cn_sum), .b(cn_carry), .carry_in(1'b0), .sum(cn_next)
+  );
+
+  hmc_solver_mul #(
+    .A_WIDTH (52),
+    .B_WIDTH (18),
+    .WIDTH   (68)
+  ) u_volume_mul (
+    .clk    (gated_clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      (52'(raw)),
+    .b      ({2'b00, job_vscale}),
+    .negate (1'b0),
+    .addend ('0),
+    .sum    (volume_sum),
+    .carry  (volume_carry)
+  );
+
+  hmc_solver_add #(.WIDTH(68)) u_volume_add (
+    .a(volume_sum), .b(volume_carry), .carry_in(1'b0), .sum(volume_full)
+  );
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -890,12 +1085,8 @@ module hmc_solver (
         stage_x[i] <= '0;
         stage_y[i] <= '0;
       end
-      cn_low <= '0;
-      cn_high <= '0;
       cn <= '0;
       raw <= '0;
-      volume_low <= '0;
-      volume_high <= '0;
       volume <= '0;
     end else begin
       issued_index[0] <= record;
@@ -921,19 +1112,10 @@ module hmc_solver (
           if (i <= 7) stage_z[i] <= stage_z[i-2];
         end
       end
-      // c n in two halves of the count
-      if (at[4]) begin
-        cn_low <= 56'(plane_c) * $signed({1'b0, stage_count[3][7:0]});
-        cn_high <= 56'(plane_c) * $signed({1'b0, stage_count[3][15:8]});
-      end
-      if (at[5]) cn <= 64'(cn_low) + (64'(cn_high) <<< 8);
+      if (at[6]) cn <= cn_next;
       // raw = Sz - (corr >> 16)
-      if (at[9]) raw <= 51'(stage_z[7]) - 51'(acc >>> 16);
-      if (at[10]) begin
-        volume_low <= 60'(raw) * $signed({1'b0, job_vscale[7:0]});
-        volume_high <= 60'(raw) * $signed({1'b0, job_vscale[15:8]});
-      end
-      if (at[11]) begin
+      if (at[9]) raw <= raw_next;
+      if (at[12]) begin
         if (volume_scaled > 56'sh7FFF_FFFF) volume <= 32'sh7FFF_FFFF;
         else if (volume_scaled < -56'sh8000_0000) volume <= 32'sh8000_0000;
         else volume <= volume_scaled[31:0];
@@ -947,7 +1129,7 @@ module hmc_solver (
   logic        below;
   logic        above;
 
-  // The reference entry is read at step 10 and arrives with the volume.
+  // The reference entry is read at step 11 and arrives with the volume.
   assign below = volume < $signed({1'b0, ref_read[30:0]});
   assign above = volume > $signed({1'b0, ref_read[62:32]});
 
@@ -956,15 +1138,15 @@ module hmc_solver (
       record_stage <= '0;
       in_flight <= '0;
     end else begin
-      record_stage <= at[12:0];
-      in_flight <= in_flight + 4'(record_issue) - 4'(at[13]);
+      record_stage <= at[13:0];
+      in_flight <= in_flight + 4'(record_issue) - 4'(at[14]);
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_word <= '0;
-    end else if (at[12]) begin
+    end else if (at[13]) begin
       verdict_word <= {volume, stage_count[11], 2'b00, job_dropped, job_incomplete, above, below,
                        !below && !above, stage_index[11]};
     end
@@ -974,7 +1156,7 @@ module hmc_solver (
     if (!rst_n) begin
       verdict_valid <= 1'b0;
     end else begin
-      verdict_valid <= at[12] && ref_read[63];
+      verdict_valid <= at[13] && ref_read[63];
     end
   end
 
@@ -1084,7 +1266,7 @@ module hmc_solver (
   logic [63:0] ref_bank_wdata;
   logic [63:0] ref_bank_rdata;
 
-  assign ref_owned = state == SWEEP || state == RECORDS || at[10:0] != '0;
+  assign ref_owned = state == SWEEP || state == RECORDS || at[11:0] != '0;
   assign host_start = ref_req && host_busy == '0 && !ref_owned;
 
   always_comb begin
@@ -1098,7 +1280,7 @@ module hmc_solver (
       ref_bank_addr = sweep_addr;
       ref_bank_wdata = '0;
     end else if (ref_owned) begin
-      ref_enable = at[10];
+      ref_enable = at[11];
       ref_bank_write = 1'b0;
       ref_bank_addr = stage_index[9];
     end

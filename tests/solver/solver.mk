@@ -3,7 +3,7 @@
 SOLVER_WORK = build/solver
 SOLVER_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SOLVER_RTL = rtl/hmc_pkg.sv rtl/hmc_clock_gate.sv rtl/hmc_sram_1p_512x64.sv rtl/hmc_solver_mul.sv rtl/hmc_solver.sv
+SOLVER_RTL = rtl/hmc_pkg.sv rtl/hmc_clock_gate.sv rtl/hmc_sram_1p_512x64.sv rtl/hmc_solver_add.sv rtl/hmc_solver_mul.sv rtl/hmc_solver.sv
 
 $(SOLVER_WORK)/obj_dir/solver_tb: $(SOLVER_RTL) tests/solver/hmc_solver_tb.sv tests/unit/sg13g2_slgcp_1.sv
 	mkdir -p $(SOLVER_WORK)
