@@ -39,6 +39,14 @@ one pixel a cycle and owns two SRAMs. The other sizes are fixed.
    * - SRAM macros
      - 2 x ``LANES`` + 5 (11 at three lanes)
 
+The plan estimated about 32,000 standard cells. The first synthesis of the
+whole design at three lanes gave 92,156 logic cells (buffers and ties aside,
+run booth45 in the run records), about 1.65 mm2 placed. Four lanes would add
+a lane's cells and move the count further from the estimate, so ``LANES``
+stays 3. The solver holds about half of the logic: a 66 x 34-bit multiplier,
+a 136-bit accumulator and about 5,000 flops, which the estimate did not
+foresee. The outline is sized from the measured area (Floorplan).
+
 Arithmetic
 ----------
 

@@ -218,7 +218,7 @@ class _Job:
         self.incomplete = incomplete
         self.dropped = dropped
         self.next = 0
-        self.first_verdict = len(hmc.verdicts)
+        self.first_verdict = None    # set when the pad phase starts, behind earlier fields
         self.finish = None
         self.freed = False
         self.field_done = False
@@ -300,6 +300,8 @@ class Hmc:
         self.jobs = [job for job in self.jobs if not job.done]
 
     def _solve(self, job, time):
+        if job.first_verdict is None and job.pad_start <= time:
+            job.first_verdict = len(self.verdicts)
         while job.next < PADS:
             when = job.pad_start + job.next * self.timing.record
             if when > time:
@@ -333,6 +335,8 @@ class Hmc:
         # List every verdict the field would have given and mark them all
         # optional, since how many reach the port before the reset depends on
         # back-pressure. None may follow the reset, so a wait passes over them.
+        if job.first_verdict is None:
+            job.first_verdict = len(self.verdicts)
         while job.next < PADS:
             entry = self.ref[job.next]
             if entry >> 63:

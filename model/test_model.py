@@ -267,6 +267,19 @@ def test_framing_error_marks_field_incomplete():
     assert final_values(outcome, ops) == [2, 0, 1, 0xB]
 
 
+def test_queued_fields_count_their_own_verdicts():
+    good = tile_beats(1000, 2000, 3, True, [(5, 1010, 2005, 8, 6)], seed=9)
+    short = []
+    for seed in (10, 11):
+        beats = tile_beats(1048, 2000, 4, True, [(6, 1060, 2005, 8, 6)], seed=seed)[:700]
+        short += beats[:-1] + [beats[-1][:2] + (True,)]
+    ops = setup_ops([(5, 0, 1 << 30), (6, 0, 1 << 30)]) + finals()
+    outcome = hm.run(good + short, ops)
+    assert outcome.field_verdicts == [2, 2, 2]
+    assert [last for _, last in outcome.verdicts] == [False, True] * 3
+    assert [decode(word)["incomplete"] for word, _ in outcome.verdicts] == [0, 0, 1, 1, 1, 1]
+
+
 def test_core_reset_cuts_a_solve():
     pads = [(5, 1010, 2005, 8, 6), (300, 1030, 2020, 6, 6)]
     beats = tile_beats(1000, 2000, 3, True, pads, seed=14)

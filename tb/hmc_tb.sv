@@ -7,7 +7,7 @@ module hmc_tb;
 
   localparam int LANES = 3;
   localparam int TILE_BEATS = BEATS * FRAMES;
-  localparam int MAX_BEATS = 40000;
+  localparam int MAX_BEATS = 200000;
   localparam int MAX_OPS = 512;
   localparam int MAX_VERDICTS = 4096;
   localparam int SWEEP_CYCLES = 512;
@@ -24,6 +24,7 @@ module hmc_tb;
   // PORTS
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic axil_phase = 1'b0;
   logic axil_rst_n = 1'b0;
 
@@ -91,7 +92,7 @@ module hmc_tb;
     .s_axil_rresp,
     .irq,
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode,
     .scan_in(8'h00),
     .scan_out
   );
@@ -253,11 +254,12 @@ module hmc_tb;
   bit stall_armed = 1'b1;
   bit sink_open = 1'b0;
   bit draining = 1'b0;
+  bit sink_hold = 1'b0;     // verdict stream stalled up to a core reset
   logic [31:0] sink_random = 32'h1;
 
   always @(posedge clk) begin
     sink_random <= xorshift(sink_random);
-    if (!sink_open) begin
+    if (!sink_open || sink_hold) begin
       m_ver_tready <= 1'b0;
     end else if (steady || draining) begin
       m_ver_tready <= 1'b1;
@@ -650,6 +652,8 @@ module hmc_tb;
     logic [1:0] response;
     logic [31:0] data;
 
+    // The verdicts of the field being solved back up into the output's skid entry.
+    sink_hold = 1'b1;
     s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
     s_axil_rready = 1'b0;
@@ -666,6 +670,7 @@ module hmc_tb;
     end
 
     core_reset(1'b1);
+    sink_hold = 1'b0;
 
     s_axil_rready = 1'b1;
     waited = 0;
@@ -764,7 +769,9 @@ module hmc_tb;
     host_random = xorshift(32'h6A09E667 ^ seed);
     load_case();
 
-    // Both clocks run through both resets
+    // Both clocks run through both resets. The reset cases take their first reset and first
+    // accesses with the synchronizers bypassed, then leave test_mode while both resets are high.
+    test_mode = test == "reset_core" || test == "reset_axil";
     repeat (16) axil_cycle();
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
@@ -772,6 +779,7 @@ module hmc_tb;
     stream_open = 1'b1;
     sink_open = 1'b1;
     check_after_reset(1'b1, "first reset");
+    test_mode = 1'b0;
 
     run_operations();
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import dataclasses
+import functools
 import pathlib
 import sys
 
@@ -189,6 +190,66 @@ def pack(words, tuser_first, sideband_tuser, rng):
     return beats
 
 
+@functools.lru_cache(maxsize=None)
+def phase_table():
+    """One (C, S) pair for every 14-bit phase, from the CORDIC of the model on a ring of pairs."""
+    cs, ss = np.mgrid[-1700:1701, -1700:1701]
+    ring = (cs * cs + ss * ss >= 1300 * 1300) & (cs * cs + ss * ss <= 1700 * 1700)
+    cs, ss = cs[ring].astype(np.int64), ss[ring].astype(np.int64)
+    flip = cs < 0
+    x = np.where(flip, -cs, cs) << 4
+    y = np.where(flip, -ss, ss) << 4
+    z = np.where(flip, 32768, 0)
+    for i, angle in enumerate(hm.CORDIC_ANGLES):
+        up = y >= 0
+        x, y, z = (np.where(up, x + (y >> i), x - (y >> i)), np.where(up, y - (x >> i), y + (x >> i)),
+                   np.where(up, z + angle, z - angle))
+        x = ((x + (1 << 19)) & 0xFFFFF) - (1 << 19)
+        y = ((y + (1 << 19)) & 0xFFFFF) - (1 << 19)
+        z &= 0xFFFF
+    phases = ((z + 2) >> 2) & 0x3FFF
+    table = {}
+    for c, s, phase in zip(cs.tolist(), ss.tolist(), phases.tolist()):
+        table.setdefault(phase, (c, s))
+    if len(table) != 16384:
+        raise ValueError("the ring misses %d phases" % (16384 - len(table)))
+    return table
+
+
+def edge_tile(origin_x, origin_y, region, last, records, ratio1, ratio2, rng):
+    """Pixels whose unwrap orders k1 or k2 sit at a rounding edge, all in eight pads.
+
+    A third of the pixels put t1 - phi1 + 8192 one below a multiple of 16384 with phi1 odd, the
+    rest put t2 - phi2 + 8192 within 256 of a multiple of 16384.
+    """
+    table = phase_table()
+    words = np.zeros((hm.FRAMES, HEIGHT, WIDTH), dtype=np.int64)
+    for row in range(HEIGHT):
+        for column in range(WIDTH):
+            phi0 = int(rng.integers(0, 16384))
+            order1_edge = rng.random() < 1 / 3
+            if order1_edge:
+                phi1 = ((ratio1 * phi0 + 128 >> 8) + 8193) % 16384
+                while not phi1 & 1:
+                    phi0 = (phi0 + 1) % 16384
+                    phi1 = ((ratio1 * phi0 + 128 >> 8) + 8193) % 16384
+                phi2 = int(rng.integers(0, 16384))
+            else:
+                phi1 = int(rng.integers(0, 16384))
+                k1 = ((ratio1 * phi0 + 128 >> 8) - phi1 + 8192) >> 14
+                t2 = (ratio2 * (phi1 + 16384 * k1) + 128) >> 8
+                phi2 = (t2 + 8192 + int(rng.integers(-256, 256))) % 16384
+
+            pad = records[(row // 16) * 4 + column // 12]
+            for frequency, phase in enumerate((phi0, phi1, phi2)):
+                c, s = table[phase]
+                first = 2048 + (c + 1) // 2
+                second = 2048 + (s + 1) // 2
+                for step, intensity in enumerate((first, second, first - c, second - s)):
+                    words[4 * frequency + step, row, column] = intensity | pad << 12
+    return pack(words, header(origin_x, origin_y, region, last), "header", rng)
+
+
 # CASES
 
 class Case:
@@ -344,7 +405,7 @@ def case_back2back():
     board = Board(202)
     case = Case("back2back", board)
     board.region(2, 180000.0, 4.0, -3.0, 800.0, 400.0)
-    board.region(6, 186000.0, -5.0, 2.0, 800.0, 400.0)
+    board.region(33, 186000.0, -5.0, 2.0, 800.0, 400.0)
     pads = board.scatter(768, 384, [8, 9, 10, 11, 12, 13, 14])
     pads += board.scatter(816, 384, [20, 21, 22, 23, 24, 25, 26])
     case.setup(0, pads)
@@ -356,7 +417,7 @@ def case_back2back():
             factor = PASTE_FACTOR[kind] * (board.rng.uniform(0.94, 1.06) if kind == "good" else 1)
             pad.kind, pad.paste = kind, PASTE * factor
         case.add(case.tile(768, 384, 2, False, sideband="random", tuser="random"))
-        case.add(case.tile(816, 384, 6, True, sideband="random", tuser="random"))
+        case.add(case.tile(816, 384, 33, True, sideband="random", tuser="random"))
         case.field(expect(pads))
     case.finals(records=(8, 26))
     return case
@@ -444,10 +505,13 @@ def case_reset_core():
     pads_b2 = board.scatter(2448, 3032, [80, 81, 82, 83])
 
     # first reset: in the pad phase of the first field, with a read of the
-    # reference bank waiting for the solver
-    case.setup(0, pads_a + pads_b)
+    # reference bank waiting for the solver and a run of verdicts behind it
+    run = [(record, 0, 1000) for record in range(36, 48)]
+    case.setup(0, pads_a + pads_b, absent=run)
     close = case.add(case.tile(2400, 3000, 9, True)) + TILE_BEATS
-    case.field(expect(pads_a, absent=[pad.record for pad in pads_b]))
+    outcome = expect(pads_a, absent=[pad.record for pad in pads_b])
+    outcome.update({record: "pass" for record, _, _ in run})
+    case.field(outcome)
     case.add(case.tile(2448, 3000, 10, False))
     case.wait(close, 0, 1)
     case.op(hm.KIND_READ_CORE_RESET, close, hm.REF_BASE + 8 * 30 + 4)
@@ -465,25 +529,29 @@ def case_reset_core():
     case.op(hm.KIND_CORE_RESET, reset_tile + 5640)
 
     # entry 511 is written first and must outlive the sweep
-    case.write(reset_tile + 5640, hm.REF_BASE + 8 * 511, 1000)
-    case.read(reset_tile + 5640, hm.ADDR_STATUS)
-    case.write(reset_tile + 5640, hm.REF_BASE + 8 * 511 + 4, 1 << 31 | 2000)
-    case.read(reset_tile + 5640, hm.REF_BASE + 8 * 511)
-    case.read(reset_tile + 5640, hm.REF_BASE + 8 * 511 + 4)
-    case.read(reset_tile + 5640, hm.ADDR_CTRL)
-    case.read(reset_tile + 5640, hm.ADDR_FIELDS)
-    case.read(reset_tile + 5640, hm.ADDR_RATIO1)
-    case.read(reset_tile + 5640, hm.ADDR_ID)
-    case.read(reset_tile + 5640, hm.REF_BASE + 8 * 30 + 4)
+    after = reset_tile + 5640
+    case.write(after, hm.REF_BASE + 8 * 511, 1000)
+    case.read(after, hm.ADDR_STATUS)
+    for address in (hm.ADDR_CTRL, hm.ADDR_IRQ_STATUS, hm.ADDR_IRQ_ENABLE, hm.ADDR_RATIO1,
+                    hm.ADDR_RATIO2, hm.ADDR_VSCALE, hm.ADDR_FIELDS, hm.ADDR_DROPS,
+                    hm.ADDR_FRAME_ERRORS):
+        case.read(after, address)
+
+    # CTRL.RUN is set during the sweep, while the bench offers a beat
+    case.write(after, hm.ADDR_RATIO1, case.ratio1)
+    case.write(after, hm.ADDR_RATIO2, case.ratio2)
+    case.write(after, hm.ADDR_VSCALE, case.vscale)
+    case.write(after, hm.ADDR_CTRL, 1)
+    case.write(after, hm.REF_BASE + 8 * 511 + 4, 1 << 31 | 2000)
+    case.read(after, hm.REF_BASE + 8 * 511)
+    case.read(after, hm.REF_BASE + 8 * 511 + 4)
+    case.read(after, hm.ADDR_ID)
+    case.read(after, hm.REF_BASE + 8 * 30 + 4)
 
     # the sweep disables every entry, so only the reprogrammed ones give verdicts
-    case.write(reset_tile + 5640, hm.ADDR_RATIO1, case.ratio1)
-    case.write(reset_tile + 5640, hm.ADDR_RATIO2, case.ratio2)
-    case.write(reset_tile + 5640, hm.ADDR_VSCALE, case.vscale)
-    case.write(reset_tile + 5640, hm.ADDR_IRQ_ENABLE, 0x3)
-    case.pad_entries(reset_tile + 5640, pads_b + pads_b2)
-    case.write(reset_tile + 5640, hm.ADDR_CTRL, 1)
-    case.read(reset_tile + 5640, hm.ADDR_CTRL)
+    case.write(after, hm.ADDR_IRQ_ENABLE, 0x3)
+    case.pad_entries(after, pads_b + pads_b2)
+    case.read(after, hm.ADDR_CTRL)
 
     case.add(case.tile(2448, 3000, 10, True))
     case.field(expect(pads_b, absent=[pad.record for pad in pads_b2] + [511]))
@@ -557,6 +625,14 @@ def case_ninth_pad():
     case.field(only(clean))
     case.add(case.tile(960, 672, 14, True))
     case.field(only(ten, dropped=[48, 49]))
+
+    # Three fields of one aborted tile each close while the solver works on the field above, so
+    # their closes queue behind it with a different dropped flag.
+    for number in range(3):
+        short = case.tile(1008, 672, 13, True)[:600 + 100 * number]
+        short[-1] = short[-1][:2] + (True,)
+        case.add(short)
+        case.field(only(()))
     case.finals()
     return case
 
@@ -717,13 +793,36 @@ def case_shadow():
     close = case.add(case.tile(688, 2048, 26, True)) + TILE_BEATS
     case.field(expect(pads_one + pads_two))
 
+    # Ratios of 15 for the fourth field, written while the third streams
+    tall_ratio = 0xF00
+    case.write(close + 1000, hm.ADDR_RATIO1, tall_ratio)
+    case.write(close + 1000, hm.ADDR_RATIO2, tall_ratio)
+    case.read(close + 1000, hm.ADDR_RATIO2)
+
     case.wait(close + 6000, 2)
     for pad in pads_one + pads_two:
         case.entry(close + 6000, pad.record, 0, 0, enable=False)
     case.pad_entries(close + 6000, pads_three, vscale=new_vscale)
     case.add(case.tile(640, 2080, 27, True, ratios=(new_ratio1, new_ratio2)))
     case.field(expect(pads_three))
-    case.finals()
+
+    # A board near the top of the range of these ratios: the region's Sz passes 2^32, so its
+    # plane fit needs the high digit of every product with Sz.
+    board.region(28, 3400000.0, 4.0, -3.0, 736.0, 2096.0)
+    pads_four = board.scatter(688, 2080, [160, 161, 162, 163])
+    pads_four += board.scatter(736, 2080, [164, 165, 166, 167])
+    edge_pads = list(range(170, 178))
+    first = case.add(case.tile(688, 2080, 28, False, ratios=(tall_ratio, tall_ratio)))
+    case.wait(first + 5000, 3)
+    for pad in pads_three:
+        case.entry(first + 5000, pad.record, 0, 0, enable=False)
+    case.pad_entries(first + 5000, pads_four, vscale=new_vscale)
+    for record in edge_pads:
+        case.entry(first + 5000, record, 0, 0x7FFFFFFF)
+    case.add(case.tile(736, 2080, 28, False, ratios=(tall_ratio, tall_ratio)))
+    case.add(edge_tile(784, 2080, 29, True, edge_pads, tall_ratio, tall_ratio, board.rng))
+    case.field(expect(pads_four))
+    case.finals(records=(170,))
     return case
 
 
@@ -755,7 +854,20 @@ def case_padcross():
     case.add(case.tile(1440, 880, 9, False))
     case.add(case.tile(1392, 880, 5, True))
     case.field(outcome(9))
-    case.finals(records=(59, 60))
+
+    # One pad over six by four tiles, with more than 32,767 pixels
+    for row in range(4):
+        board.region(30 + row, 205000.0, 2.0, -1.0, 2544.0, 1664.0)
+    large = board.pad(62, 2406, 1603, 276, 122)
+    case.pad_entries(case.at + 100, [large])
+    for row in range(4):
+        for column in range(6):
+            case.add(case.tile(2400 + WIDTH * column, 1600 + HEIGHT * row, 30 + row,
+                               row == 3 and column == 5))
+    result = {record: "below" for record in outcome(9)}
+    result[62] = "pass"
+    case.field(result)
+    case.finals(records=(59, 60, 62))
     return case
 
 

@@ -1,0 +1,73 @@
+Runs
+====
+
+Every run is at the slow corner with the ``func`` constraints, ideal clocks
+and placement parasitics, on three lanes. Logic cells count the synthesized
+netlist without buffers and ties, as the sign-off size check does. The SRAM
+timing comes from the kit's slow Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - settings
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells, area
+   * - v2
+     - 3d9e390
+     - stock synthesis (ABC at 8.333 ns)
+     - placed, no repair
+     - -13.24
+     - -17,131
+     - not run
+     - not routed
+     - not routed
+     - 96,417 logic cells; 1.653 mm2 placed, 68.1% utilization
+   * - abc45
+     - 08421c2 and flow edits
+     - ``ABC_CLOCK_PERIOD_IN_PS = 4500``
+     - placed, no repair
+     - -12.02
+     - -9,900
+     - not run
+     - not routed
+     - not routed
+     - 93,504 logic cells; 67% utilization
+   * - abc45 repair trial
+     - as abc45
+     - ``repair_design`` and ``repair_timing`` on the placed database
+     - placed, repaired
+     - -4.95
+     - -3,417
+     - not run
+     - not routed
+     - not routed
+     - not recorded
+   * - booth45
+     - 5856b77
+     - ABC at 4.5 ns, ``SYNTH_ARGS = -booth``
+     - placed, no repair
+     - -8.64
+     - -11,533
+     - not run
+     - not routed
+     - not routed
+     - 92,156 logic cells; 67% utilization
+   * - wrap45
+     - 5856b77
+     - ABC at 4.5 ns, ``SYNTH_WRAPPED_OPERATORS = 1``
+     - failed in synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the option needs ``OPENROAD_HIERARCHICAL``
+
+Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial).
