@@ -144,3 +144,14 @@ design as its row says.
        the first cycle.
      - run ``reset_core`` (entry 511 written in the first cycle after the
        reset, then used in the next field's verdicts)
+   * - R15
+     - medium
+     - A field's last tile ends, and the next tile carries the last-tile flag
+       and is aborted a beat after its header. Both tile-end tokens reach the
+       moment unit and pad tracker within one write-back, which merge them
+       into one field-done pulse, while the solver queues two field closes
+       and waits for a second set of region and dropped flags.
+     - none yet: the moment unit and pad tracker must pulse once per field
+       close. Open, found by reading the RTL, not yet shown in a simulation.
+     - none yet; a ``framing`` variant with the two closes a beat apart is
+       needed
