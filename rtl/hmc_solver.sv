@@ -648,7 +648,7 @@ module hmc_solver (
 
   logic [PRODUCT-1:0] product_next;
 
-  hmc_solver_add #(.WIDTH(PRODUCT)) u_product_add (
+  hmc_solver_add #(.WIDTH(PRODUCT), .CUT(1'b1)) u_product_add (
     .a        (partial_sum),
     .b        (partial_carry),
     .carry_in (1'b0),
@@ -681,7 +681,7 @@ module hmc_solver (
 
   assign weighted = ACC'($signed(product)) <<< (32 * digit_3);
 
-  hmc_solver_add #(.WIDTH(ACC)) u_acc_add (
+  hmc_solver_add #(.WIDTH(ACC), .CUT(1'b1)) u_acc_add (
     .a        (base),
     .b        (weighted ^ {ACC{control_3[2]}}),
     .carry_in (control_3[2]),
