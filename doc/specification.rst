@@ -243,8 +243,8 @@ and pad sums:
 
    * - stage
      - cycles
-   * - input register
-     - 1
+   * - port register and input register
+     - 2
    * - accumulator read and final add
      - 2
    * - CORDIC, six single-step stages then four two-step stages
@@ -254,7 +254,7 @@ and pad sums:
    * - moment products, adder tree and accumulate
      - 3
    * - total (limit 18)
-     - 17
+     - 18
 
 The pad tracker takes the same height two cycles after the tag match: a tag
 stage and an accumulate stage. Both units finish a tile within 40 cycles of
@@ -437,7 +437,8 @@ never cleared.
 
 Every SRAM output goes straight into a register at the macro's pins, since
 the macro's clock-to-output is about 6.5 ns of the 8.33 ns period at the slow
-corner. Address and data inputs carry the logic instead.
+corner. The moment unit and pad tracker drive the bank inputs from registers;
+the solver's bank inputs still carry logic.
 
 Solver schedule
 ---------------

@@ -341,7 +341,10 @@ module hmc #(
 
   // SUM BANKS
   // The solver owns the moment and pad banks while it solves and during the
-  // post-reset sweep, the moment unit and pad tracker otherwise.
+  // post-reset sweep, the moment unit and pad tracker otherwise. The merge
+  // units drive their ports from registers and the solver keeps its enables
+  // low outside its ownership, so each multiplexer selects on the merge
+  // unit's registered enable rather than on the decoded solver state.
   logic solver_owns_banks;
   logic mom_enable;
   logic mom_write;
@@ -356,20 +359,23 @@ module hmc #(
 
   assign solver_owns_banks = solver_busy || sweep_busy;
 
-  assign mom_enable = solver_owns_banks ? solver_mom_enable : moments_mom_enable;
-  assign mom_write = solver_owns_banks ? solver_mom_write : moments_mom_write;
-  assign mom_addr = solver_owns_banks ? solver_mom_addr : moments_mom_addr;
-  assign mom_wdata0 = solver_owns_banks ? solver_mom_wdata0 : moments_mom_wdata0;
-  assign mom_wdata1 = solver_owns_banks ? solver_mom_wdata1 : moments_mom_wdata1;
+  assign mom_enable = moments_mom_enable || solver_mom_enable;
+  assign mom_write = moments_mom_enable ? moments_mom_write : solver_mom_write;
+  assign mom_addr = moments_mom_enable ? moments_mom_addr : solver_mom_addr;
+  assign mom_wdata0 = moments_mom_enable ? moments_mom_wdata0 : solver_mom_wdata0;
+  assign mom_wdata1 = moments_mom_enable ? moments_mom_wdata1 : solver_mom_wdata1;
 
-  assign pad_enable = solver_owns_banks ? solver_pad_enable : tracker_pad_enable;
-  assign pad_write = solver_owns_banks ? solver_pad_write : tracker_pad_write;
-  assign pad_addr = solver_owns_banks ? solver_pad_addr : tracker_pad_addr;
-  assign pad_wdata0 = solver_owns_banks ? solver_pad_wdata0 : tracker_pad_wdata0;
-  assign pad_wdata1 = solver_owns_banks ? solver_pad_wdata1 : tracker_pad_wdata1;
+  assign pad_enable = tracker_pad_enable || solver_pad_enable;
+  assign pad_write = tracker_pad_enable ? tracker_pad_write : solver_pad_write;
+  assign pad_addr = tracker_pad_enable ? tracker_pad_addr : solver_pad_addr;
+  assign pad_wdata0 = tracker_pad_enable ? tracker_pad_wdata0 : solver_pad_wdata0;
+  assign pad_wdata1 = tracker_pad_enable ? tracker_pad_wdata1 : solver_pad_wdata1;
 
   banks_not_shared: assert property (@(posedge clk) disable iff (!core_reset_n)
     !solver_owns_banks || (!moments_mom_enable && !tracker_pad_enable));
+
+  solver_quiet_outside: assert property (@(posedge clk) disable iff (!core_reset_n)
+    solver_owns_banks || (!solver_mom_enable && !solver_pad_enable));
 
   hmc_sram_1p_256x64 u_mom_bank0 (
     .clk(clk),

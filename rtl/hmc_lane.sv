@@ -217,13 +217,28 @@ module hmc_lane
   );
 
   // UNWRAP
+  // Each lane keeps its own copy of the ratios, so the shared registers drive
+  // three loads instead of every lane's multipliers. The copy lags by a cycle,
+  // long before the tile's first frame 11 pixel reaches the unwrap.
+  logic [11:0]        ratio1;
+  logic [11:0]        ratio2;
   logic signed [23:0] height;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio1 <= '0;
+      ratio2 <= '0;
+    end else begin
+      ratio1 <= tile_ratio1;
+      ratio2 <= tile_ratio2;
+    end
+  end
 
   hmc_unwrap u_unwrap (
     .clk    (cordic_clk),
     .rst_n  (rst_n),
-    .ratio1 (tile_ratio1),
-    .ratio2 (tile_ratio2),
+    .ratio1 (ratio1),
+    .ratio2 (ratio2),
     .phi0   (fetch_phi0),
     .phi1   (fetch_phi1),
     .phi2   (phase),

@@ -87,14 +87,9 @@ module hmc_moments #(
     end
   end
 
-  function automatic logic [14:0] times_count(logic [2:0] count, logic [11:0] base, logic [13:0] base3);
-    case (count)
-      3'd1:    return 15'(base);
-      3'd2:    return 15'({base, 1'b0});
-      3'd3:    return 15'(base3);
-      3'd4:    return 15'({base, 2'b0});
-      default: return '0;
-    endcase
+  function automatic logic [14:0] times_count(logic [3:0] count_select, logic [11:0] base, logic [13:0] base3);
+    return (count_select[0] ? 15'(base) : '0) | (count_select[1] ? 15'({base, 1'b0}) : '0)
+         | (count_select[2] ? 15'(base3) : '0) | (count_select[3] ? 15'({base, 2'b0}) : '0);
   endfunction
 
   // INPUT REGISTER
@@ -106,6 +101,9 @@ module hmc_moments #(
   logic [2:0]             in_count;              // bare pixels in the beat
   logic [3:0]             in_lane_sum;           // lane numbers of the bare pixels
   logic [4:0]             in_lane_square_sum;
+  logic [3:0]             in_count_select;       // one-hot, counts 1 to 4
+  logic [7:0]             in_column_sum;         // columns of the bare pixels
+  logic [7:0]             in_row_sum;            // bare pixels times the row
 
   logic [2:0] bare_count;
   logic [3:0] lane_sum;
@@ -131,6 +129,9 @@ module hmc_moments #(
       in_count <= '0;
       in_lane_sum <= '0;
       in_lane_square_sum <= '0;
+      in_count_select <= '0;
+      in_column_sum <= '0;
+      in_row_sum <= '0;
     end else begin
       in_valid <= phase_valid;
       in_index <= phase_index;
@@ -139,6 +140,10 @@ module hmc_moments #(
       in_count <= bare_count;
       in_lane_sum <= lane_sum;
       in_lane_square_sum <= lane_square_sum;
+      for (int count = 1; count <= 4; count++)
+        in_count_select[count-1] <= bare_count == 3'(count);
+      in_column_sum <= 8'(LANES) * 8'(phase_index[3:0]) * 8'(bare_count) + 8'(lane_sum);
+      in_row_sum <= 8'(bare_count) * 8'(phase_index[8:4]);
     end
   end
 
@@ -155,7 +160,7 @@ module hmc_moments #(
       z_beat = z_beat + 26'($signed(in_z[lane]));
       z_weighted = z_weighted - 27'($signed(in_z[lane]) * lane);
     end
-    column_sum = 8'(LANES) * 8'(in_index[3:0]) * 8'(in_count) + 8'(in_lane_sum);
+    column_sum = in_column_sum;
     square_sum = 14'(LANES * LANES) * 14'(in_index[3:0] * in_index[3:0]) * 14'(in_count)
                + 14'(2 * LANES) * 14'(in_index[3:0]) * 14'(in_lane_sum) + 14'(in_lane_square_sum);
   end
@@ -163,8 +168,8 @@ module hmc_moments #(
   logic [14:0] x_part;
   logic [14:0] y_part;
 
-  assign x_part = times_count(in_count, origin_x, origin_x3);
-  assign y_part = times_count(in_count, origin_y, origin_y3);
+  assign x_part = times_count(in_count_select, origin_x, origin_x3);
+  assign y_part = times_count(in_count_select, origin_y, origin_y3);
 
   logic        row_start;                        // valid beat in column 0
   logic        row_rest;                         // valid beat in a later column
@@ -193,7 +198,7 @@ module hmc_moments #(
       beat_count <= in_count;
       beat_x <= 16'(x_part) + 16'(column_sum);
       beat_u <= 16'(x_part) + 16'({column_sum, 1'b0});
-      beat_y <= 16'(y_part) + 16'(in_count * in_index[8:4]);
+      beat_y <= 16'(y_part) + 16'(in_row_sum);
       beat_square <= square_sum;
       beat_z <= z_beat;
       beat_z_weighted <= z_weighted;

@@ -396,39 +396,47 @@ module hmc_pad_tracker #(
   assert property (@(posedge clk) !(phase_valid && seq_active));
 
   // RECORD FLUSH
-  // Each used entry is read, added in two halves and written back, four cycles a record. No access
-  // comes between the read and the write, so the macro output still holds the record for the
-  // second half.
-  logic [2:0]         flush_entry;
-  logic [ENTRIES-1:0] flush_select;              // one-hot copy of flush_entry
+  // Each used entry is read, added and written back, four cycles a record. The bank port is driven
+  // from registers, so the plan counters run a cycle ahead of the flush counters and load them.
+  logic               plan_active;
+  logic [2:0]         plan_entry;
+  logic [1:0]         plan_phase;
+  logic               plan_used;
+  logic [ENTRIES-1:0] flush_select;              // one-hot entry, a cycle behind the plan
   logic [1:0]         flush_phase;
-  logic               flush_active;
-  logic               flush_used;
 
-  assign flush_active = seq_active && tile_ok && step >= STEP_READ && step < STEP_END;
-  assign flush_used = used[flush_entry];
+  assign plan_active = seq_active && tile_ok && step >= STEP_READ - 6'd1 && step < STEP_END - 6'd1;
+  assign plan_used = used[plan_entry];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_entry <= '0;
-      flush_select <= '0;
-      flush_phase <= '0;
-    end else if (!flush_active) begin
-      flush_entry <= '0;
-      flush_select <= ENTRIES'(1);
-      flush_phase <= '0;
+      plan_entry <= '0;
+      plan_phase <= '0;
+    end else if (!plan_active) begin
+      plan_entry <= '0;
+      plan_phase <= '0;
     end else begin
-      flush_phase <= flush_phase + 2'd1;
-      if (flush_phase == 2'd3) begin
-        flush_entry <= flush_entry + 3'd1;
-        flush_select <= flush_select << 1;
-      end
+      plan_phase <= plan_phase + 2'd1;
+      if (plan_phase == 2'd3)
+        plan_entry <= plan_entry + 3'd1;
     end
   end
 
-  assign pad_enable = flush_active && flush_used && (flush_phase == 2'd0 || flush_phase == 2'd3);
-  assign pad_write = flush_active && flush_used && flush_phase == 2'd3;
-  assign pad_addr = tag[flush_entry];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_select <= '0;
+      flush_phase <= '0;
+      pad_enable <= 1'b0;
+      pad_write <= 1'b0;
+      pad_addr <= '0;
+    end else begin
+      flush_select <= ENTRIES'(1) << plan_entry;
+      flush_phase <= plan_phase;
+      pad_enable <= plan_active && plan_used && (plan_phase == 2'd0 || plan_phase == 2'd3);
+      pad_write <= plan_active && plan_used && plan_phase == 2'd3;
+      pad_addr <= tag[plan_entry];
+    end
+  end
 
   logic [63:0] read_word0;
   logic [63:0] read_word1;
@@ -482,44 +490,64 @@ module hmc_pad_tracker #(
     end
   end
 
-  logic [20:0] low_z;
-  logic [16:0] low_x;
-  logic [16:0] low_y;
-  logic [19:0] sum_z;
-  logic [15:0] sum_x;
-  logic [15:0] sum_y;
-  logic [2:0]  sum_carry;
-  logic        touched;
+  // RECORD SUMS
+  // Each field is added in two halves in the cycle before the write. The upper half is formed for
+  // both values of the lower half's carry, so the write port sees one select after the registers
+  // and no adder.
+  logic [5:0]  record_region;
+  logic [7:0]  count_low;
+  logic [7:0]  count_high [2];
+  logic [19:0] z_low;
+  logic [19:0] z_high [2];
+  logic [15:0] x_low;
+  logic [15:0] x_high [2];
+  logic [15:0] y_low;
+  logic [15:0] y_high [2];
+  logic [3:0]  half_carry;                       // y, x, z and count
 
-  assign low_z = 21'(read_word0[19:0]) + 21'(flush_z[19:0]);
-  assign low_x = 17'(read_word1[15:0]) + 17'(flush_x[15:0]);
-  assign low_y = 17'(read_word1[47:32]) + 17'(flush_y[15:0]);
+  logic [8:0]  count_low_sum;
+  logic [20:0] z_low_sum;
+  logic [16:0] x_low_sum;
+  logic [16:0] y_low_sum;
 
+  assign count_low_sum = 9'(read_word0[47:40]) + 9'(flush_count[7:0]);
+  assign z_low_sum = 21'(read_word0[19:0]) + 21'(flush_z[19:0]);
+  assign x_low_sum = 17'(read_word1[15:0]) + 17'(flush_x[15:0]);
+  assign y_low_sum = 17'(read_word1[47:32]) + 17'(flush_y[15:0]);
+
+  // The first flush of a record in a field stores the tile's region.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_z <= '0;
-      sum_x <= '0;
-      sum_y <= '0;
-      sum_carry <= '0;
+      record_region <= '0;
+      count_low <= '0;
+      count_high <= '{default: '0};
+      z_low <= '0;
+      z_high <= '{default: '0};
+      x_low <= '0;
+      x_high <= '{default: '0};
+      y_low <= '0;
+      y_high <= '{default: '0};
+      half_carry <= '0;
     end else if (flush_phase == 2'd2) begin
-      sum_z <= low_z[19:0];
-      sum_x <= low_x[15:0];
-      sum_y <= low_y[15:0];
-      sum_carry <= {low_y[16], low_x[16], low_z[20]};
+      record_region <= read_word0[63] ? read_word0[61:56] : tile_region;
+      count_low <= count_low_sum[7:0];
+      z_low <= z_low_sum[19:0];
+      x_low <= x_low_sum[15:0];
+      y_low <= y_low_sum[15:0];
+      half_carry <= {y_low_sum[16], x_low_sum[16], z_low_sum[20], count_low_sum[8]};
+      for (int carry = 0; carry < 2; carry++) begin
+        count_high[carry] <= read_word0[55:48] + 8'(flush_count[COUNT_WIDTH-1:8]) + 8'(carry);
+        z_high[carry] <= read_word0[39:20] + flush_z[39:20] + 20'(carry);
+        x_high[carry] <= read_word1[31:16] + flush_x[31:16] + 16'(carry);
+        y_high[carry] <= read_word1[63:48] + flush_y[31:16] + 16'(carry);
+      end
     end
   end
 
-  // The first flush of a record in a field stores the tile's region. Bit 62 is written as zero.
-  assign touched = read_word0[63];
-  assign pad_wdata0 = {1'b1, 1'b0,
-                       touched ? read_word0[61:56] : tile_region,
-                       read_word0[55:40] + 16'(flush_count),
-                       read_word0[39:20] + flush_z[39:20] + 20'(sum_carry[0]),
-                       sum_z};
-  assign pad_wdata1 = {read_word1[63:48] + flush_y[31:16] + 16'(sum_carry[2]),
-                       sum_y,
-                       read_word1[31:16] + flush_x[31:16] + 16'(sum_carry[1]),
-                       sum_x};
+  // Bit 62 is written as zero.
+  assign pad_wdata0 = {1'b1, 1'b0, record_region, count_high[half_carry[0]], count_low,
+                       z_high[half_carry[1]], z_low};
+  assign pad_wdata1 = {y_high[half_carry[3]], y_low, x_high[half_carry[2]], x_low};
 
   // The region comes with the token and the sums are already in field coordinates.
   logic unused;

@@ -52,6 +52,37 @@ module hmc_pixel_in
   // The token reaches tile_end one cycle after the last lane output.
   localparam int TOKEN_STAGES = LANE_LATENCY + 2;
 
+  // PORT REGISTER
+  // The beat and the configuration it sees are registered before any decode,
+  // so only the interlock term of s_pix_tready is left on the port inputs.
+  logic                port_valid;             // beat accepted at the port
+  logic [31:0]         port_user;
+  logic                port_last;
+  logic [24*LANES-1:0] port_data;
+  logic [11:0]         port_ratio1;
+  logic [11:0]         port_ratio2;
+  logic [15:0]         port_vscale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_user <= '0;
+      port_last <= 1'b0;
+      port_data <= '0;
+      port_ratio1 <= '0;
+      port_ratio2 <= '0;
+      port_vscale <= '0;
+    end else begin
+      port_valid <= s_pix_tvalid && s_pix_tready;
+      port_user <= s_pix_tuser;
+      port_last <= s_pix_tlast;
+      port_data <= s_pix_tdata;
+      port_ratio1 <= ratio1_cfg;
+      port_ratio2 <= ratio2_cfg;
+      port_vscale <= vscale_cfg;
+    end
+  end
+
   // HEADER FIELDS
   logic        first_flag;
   logic [11:0] header_origin_x;
@@ -59,11 +90,11 @@ module hmc_pixel_in
   logic [5:0]  header_region;
   logic        header_last;
 
-  assign first_flag = s_pix_tuser[0];
-  assign header_origin_x = s_pix_tuser[12:1];
-  assign header_origin_y = s_pix_tuser[24:13];
-  assign header_region = s_pix_tuser[30:25];
-  assign header_last = s_pix_tuser[31];
+  assign first_flag = port_user[0];
+  assign header_origin_x = port_user[12:1];
+  assign header_origin_y = port_user[24:13];
+  assign header_region = port_user[30:25];
+  assign header_last = port_user[31];
 
   // STATE
   logic [3:0]  frame_count;   // position of the next beat while in step
@@ -77,9 +108,14 @@ module hmc_pixel_in
   logic [11:0] field_ratio2;
   logic [15:0] field_vscale;
 
+  // POSITION FLAGS
+  logic        tile_open;     // in step, past the tile's first beat
+  logic        beat_last;     // beat_count is 511
+  logic        frame_last;    // frame_count is 11
+  logic        frame11_start; // in step at frame 11, beat 0
+
   // BEAT DECODE
   logic       accept;
-  logic       tile_open;
   logic       abort_open;
   logic       missing_first;
   logic       header_read;
@@ -94,8 +130,7 @@ module hmc_pixel_in
   logic       tile_done;
   logic       last_now;
 
-  assign accept = s_pix_tvalid && s_pix_tready;
-  assign tile_open = !discarding && (frame_count != 4'd0 || beat_count != 9'd0);
+  assign accept = port_valid;
   assign abort_open = accept && tile_open && first_flag;
   assign missing_first = accept && !discarding && !tile_open && !first_flag;
   assign header_read = accept && first_flag;
@@ -104,10 +139,10 @@ module hmc_pixel_in
   assign in_tile = tile_start || (accept && tile_open && !first_flag);
   assign frame_now = tile_start ? 4'd0 : frame_count;
   assign index_now = tile_start ? 9'd0 : beat_count;
-  assign last_index = index_now == 9'(BEATS - 1);
-  assign tlast_error = in_tile && (s_pix_tlast != last_index);
+  assign last_index = !tile_start && beat_last;
+  assign tlast_error = in_tile && (port_last != last_index);
   assign beat_good = in_tile && !tlast_error;
-  assign tile_done = beat_good && last_index && frame_now == 4'(FRAMES - 1);
+  assign tile_done = beat_good && last_index && frame_last;
   assign last_now = tile_start ? header_last : tile_last;
 
   // SHADOW COPIES
@@ -117,7 +152,7 @@ module hmc_pixel_in
 
   assign field_first_now = field_first || (abort_open && tile_last);
   assign copy_config = tile_start && field_first_now;
-  assign vscale_now = copy_config ? vscale_cfg : field_vscale;
+  assign vscale_now = copy_config ? port_vscale : field_vscale;
 
   // TOKENS OF THIS BEAT
   // A beat can end two tiles: the open one, aborted by a misplaced first-beat
@@ -169,8 +204,20 @@ module hmc_pixel_in
     end
   end
 
-  // Hold the stream before frame 11 while the solver owns the sum banks.
-  assign interlock = solver_busy && !discarding_next && frame_next == 4'(FRAMES - 1) && beat_next == 9'd0;
+  // INTERLOCK
+  // The stream is held before frame 11 while the solver owns the sum banks.
+  // The registered decode gives the position after the previous beat, and
+  // only the beat now at the port is decoded here, from three of its bits.
+  logic next_frame10_end;
+  logic next_frame11_start;
+  logic port_accept;
+
+  assign next_frame10_end = !discarding_next && frame_next == 4'(FRAMES - 2) && beat_next == 9'(BEATS - 1);
+  assign next_frame11_start = !discarding_next && frame_next == 4'(FRAMES - 1) && beat_next == 9'd0;
+  assign port_accept = s_pix_tvalid && s_pix_tready;
+  assign interlock = solver_busy
+                     && (next_frame10_end && port_accept && !s_pix_tuser[0] && s_pix_tlast
+                         || next_frame11_start && !port_accept);
 
   // FRAMING
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,11 +230,19 @@ module hmc_pixel_in
       tile_origin_x <= '0;
       tile_origin_y <= '0;
       tile_region <= '0;
+      tile_open <= 1'b0;
+      beat_last <= 1'b0;
+      frame_last <= 1'b0;
+      frame11_start <= 1'b0;
     end else begin
       s_pix_tready <= run && !sweep_busy && !interlock;
       discarding <= discarding_next;
       frame_count <= frame_next;
       beat_count <= beat_next;
+      tile_open <= !discarding_next && (frame_next != 4'd0 || beat_next != 9'd0);
+      beat_last <= beat_next == 9'(BEATS - 1);
+      frame_last <= frame_next == 4'(FRAMES - 1);
+      frame11_start <= next_frame11_start;
       if (tile_start) begin
         tile_last <= header_last;
         tile_origin_x <= header_origin_x;
@@ -213,14 +268,16 @@ module hmc_pixel_in
         field_first <= field_first_now;
       end
       if (copy_config) begin
-        field_ratio1 <= ratio1_cfg;
-        field_ratio2 <= ratio2_cfg;
-        field_vscale <= vscale_cfg;
+        field_ratio1 <= port_ratio1;
+        field_ratio2 <= port_ratio2;
+        field_vscale <= port_vscale;
       end
     end
   end
 
   // FRAME 11 CONTEXT
+  // Loaded by a beat that continues the tile at frame 11, beat 0, where
+  // tlast must be low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f11_origin_x <= '0;
@@ -228,7 +285,7 @@ module hmc_pixel_in
       f11_region <= '0;
       tile_ratio1 <= '0;
       tile_ratio2 <= '0;
-    end else if (beat_good && frame_now == 4'(FRAMES - 1) && index_now == 9'd0) begin
+    end else if (accept && !first_flag && !port_last && frame11_start) begin
       f11_origin_x <= tile_origin_x;
       f11_origin_y <= tile_origin_y;
       f11_region <= tile_region;
@@ -248,7 +305,7 @@ module hmc_pixel_in
       beat_valid <= beat_good;
       beat_frame <= frame_now;
       beat_index <= index_now;
-      beat_data <= s_pix_tdata;
+      beat_data <= port_data;
     end
   end
 

@@ -238,7 +238,6 @@ module hmc_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
       reg_error <= 1'b0;
       core_ready <= 1'b0;
     end else begin
@@ -246,18 +245,25 @@ module hmc_regs #(
       if (access && !entry_write && !entry_read) begin
         reg_ack <= 1'b1;
         reg_error <= window && !staging_write;
-        if (register_read) begin
-          reg_rdata <= read_value;
-        end
       end else if (ref_req && ref_ack) begin
         reg_ack <= reg_req && !abandoned;
         reg_error <= 1'b0;
-        if (!ref_write) begin
-          reg_rdata <= read_high ? ref_rdata[63:32] : ref_rdata[31:0];
-        end
       end else if (!reg_req) begin
         reg_ack <= 1'b0;
       end
+    end
+  end
+
+  // Read data loads on its own short decode, apart from the write checks
+  // that steer the acknowledge. A register read never meets a pending
+  // bank request, since an access waits for ref_req to fall.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (register_read) begin
+      reg_rdata <= read_value;
+    end else if (ref_req && ref_ack && !ref_write) begin
+      reg_rdata <= read_high ? ref_rdata[63:32] : ref_rdata[31:0];
     end
   end
 

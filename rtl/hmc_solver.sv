@@ -712,8 +712,22 @@ module hmc_solver (
   // all ones below its top, which needs no carry chain to detect.
   assign magnitude_length = bit_length(magnitude)
                             + 8'(magnitude_negative && ((magnitude >> 1) & ~magnitude) == '0);
-  assign fit_step_u = state == FIT && (step == 7'(STEP_UXY) || step == 7'(STEP_UYY) || step == 7'(STEP_UXX)
-                                       || step == 7'(STEP_UXZ) || step == 7'(STEP_UYZ));
+  // Capture enables come from registers decoded a step ahead.
+  logic [4:0] u_pick;                    // xy, yy, xx, xz, yz
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_pick <= '0;
+    end else begin
+      u_pick[0] <= state == FIT && step_ahead == 7'(STEP_UXY);
+      u_pick[1] <= state == FIT && step_ahead == 7'(STEP_UYY);
+      u_pick[2] <= state == FIT && step_ahead == 7'(STEP_UXX);
+      u_pick[3] <= state == FIT && step_ahead == 7'(STEP_UXZ);
+      u_pick[4] <= state == FIT && step_ahead == 7'(STEP_UYZ);
+    end
+  end
+
+  assign fit_step_u = u_pick != '0;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -729,14 +743,11 @@ module hmc_solver (
       s1 <= '0;
       s2 <= '0;
     end else if (state == FIT) begin
-      case (step)
-        7'(STEP_UXY): u_xy <= acc;
-        7'(STEP_UYY): u_yy <= acc;
-        7'(STEP_UXX): u_xx <= acc;
-        7'(STEP_UXZ): u_xz <= acc;
-        7'(STEP_UYZ): u_yz <= acc;
-        default: ;
-      endcase
+      if (u_pick[0]) u_xy <= acc;
+      if (u_pick[1]) u_yy <= acc;
+      if (u_pick[2]) u_xx <= acc;
+      if (u_pick[3]) u_xz <= acc;
+      if (u_pick[4]) u_yz <= acc;
       if (fit_step_u) begin
         magnitude <= acc ^ {ACC{acc[ACC-1]}};
         magnitude_negative <= acc[ACC-1];
