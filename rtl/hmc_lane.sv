@@ -25,10 +25,10 @@ module hmc_lane
   // Pipeline stages count from the input register (stage 0). The
   // accumulator word is read ahead and registered in stage 1, the final pair
   // is in stage 2, the CORDIC fills stages 3 to 12 and the height is in
-  // stage 13. The phase bank is read in stage 6, so its word is registered
-  // in stage 8 and the unwrap products are ready by stage 12.
+  // stage 13. The phase bank is read in stage 4, so its word is registered
+  // in stage 6 and the unwrap products are ready by stage 12.
   localparam int PAIR = 2;
-  localparam int FETCH = 6;
+  localparam int FETCH = 4;
   localparam int STORE = 12;
   localparam int LAST = LANE_LATENCY;
 

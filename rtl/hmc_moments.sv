@@ -283,8 +283,8 @@ module hmc_moments #(
   end
 
   // A tile with an accepted write-back always arrives long after the previous one.
-  assert property (@(posedge clk) !(tile_end && tile_end_ok && seq_active));
-  assert property (@(posedge clk) !(phase_valid && seq_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(tile_end && tile_end_ok && seq_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(phase_valid && seq_active));
 
   // CONVERSION CONTROLS
   // The coefficients are loaded just before conversion and shift every cycle, so they are zero

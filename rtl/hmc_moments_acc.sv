@@ -69,6 +69,6 @@ module hmc_moments_acc #(
   end
 
   // A shift of an unsettled value would lose the carries.
-  assert property (@(posedge clk) !(shift && carries != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(shift && carries != '0));
 
 endmodule

@@ -392,8 +392,8 @@ module hmc_pad_tracker #(
   end
 
   // A tile with an accepted flush always arrives long after the previous one.
-  assert property (@(posedge clk) !(tile_end && tile_end_ok && seq_active));
-  assert property (@(posedge clk) !(phase_valid && seq_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(tile_end && tile_end_ok && seq_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(phase_valid && seq_active));
 
   // RECORD FLUSH
   // Each used entry is read, added and written back, four cycles a record. The bank port is driven

@@ -6,7 +6,7 @@ module hmc_unwrap (
   input  logic [11:0]        ratio2,
   input  logic [13:0]        phi0,
   input  logic [13:0]        phi1,
-  input  logic [13:0]        phi2,  // four cycles after phi0 and phi1
+  input  logic [13:0]        phi2,  // six cycles after phi0 and phi1
   output logic signed [23:0] height
 );
 
@@ -16,24 +16,65 @@ module hmc_unwrap (
   // of r2 * Phi1 + 128 + 8192 * 256 = (r2 * phi1 + 128) + (r2 * k1 + 128) * 16384.
 
   // PRODUCTS OF PHI0 AND PHI1
+  // The multipliers register their operands and leave a carry-save pair, and
+  // the pair is added on a prefix adder, because a plain product with its
+  // ripple sum does not fit one cycle.
+  logic [26:0] sum0;
+  logic [26:0] carry0;
+  logic [25:0] sum1;
+  logic [25:0] carry1;
   logic [26:0] prod0;
   logic [25:0] prod1;
+
+  hmc_solver_mul #(.A_WIDTH(13), .B_WIDTH(16), .WIDTH(27)) u_product0 (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      ({1'b0, ratio1}),
+    .b      ({2'b0, phi0}),
+    .negate (1'b0),
+    .addend (27'd2097280),
+    .sum    (sum0),
+    .carry  (carry0)
+  );
+
+  hmc_solver_mul #(.A_WIDTH(13), .B_WIDTH(16), .WIDTH(26)) u_product1 (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .a      ({1'b0, ratio2}),
+    .b      ({2'b0, phi1}),
+    .negate (1'b0),
+    .addend (26'd128),
+    .sum    (sum1),
+    .carry  (carry1)
+  );
+
+  hmc_solver_add #(.WIDTH(27), .CUT(1'b1)) u_add0 (
+    .a (sum0), .b (carry0), .carry_in (1'b0), .sum (prod0)
+  );
+
+  hmc_solver_add #(.WIDTH(26), .CUT(1'b1)) u_add1 (
+    .a (sum1), .b (carry1), .carry_in (1'b0), .sum (prod1)
+  );
+
   logic [18:0] u1;     // t1 + 8192
   logic [17:0] term1;  // (r2 * phi1 + 128) >> 8
+  logic [13:0] phi1_delay [2];
   logic [13:0] phi1_u1;
-
-  assign prod0 = ratio1 * phi0 + 27'd2097280;
-  assign prod1 = ratio2 * phi1 + 26'd128;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       u1 <= '0;
       term1 <= '0;
+      phi1_delay <= '{default: '0};
       phi1_u1 <= '0;
     end else begin
       u1 <= prod0[26:8];
       term1 <= prod1[25:8];
-      phi1_u1 <= phi1;
+      phi1_delay[0] <= phi1;
+      phi1_delay[1] <= phi1_delay[0];
+      phi1_u1 <= phi1_delay[1];
     end
   end
 
