@@ -113,9 +113,16 @@ module hmc_solver (
   logic        field_error;
   logic        close_push;
   logic        job_start;
+  logic        job_ready;                // a whole field close is queued
+  logic [2:0]  close_next;
+  logic [2:0]  regions_next;
+  logic [2:0]  dropped_next;
 
   assign close_push = tile_end && tile_end_last;
-  assign job_start = state == IDLE && close_count != 0 && regions_count != 0 && dropped_count != 0;
+  assign job_start = state == IDLE && job_ready;
+  assign close_next = close_count + 3'(close_push) - 3'(job_start);
+  assign regions_next = regions_count + 3'(moments_field_done) - 3'(job_start);
+  assign dropped_next = dropped_count + 3'(pads_field_done) - 3'(job_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,6 +130,7 @@ module hmc_solver (
       close_count <= '0;
       regions_count <= '0;
       dropped_count <= '0;
+      job_ready <= 1'b0;
       close_head <= '0;
       regions_head <= '0;
       dropped_head <= '0;
@@ -144,9 +152,10 @@ module hmc_solver (
       if (pads_field_done) begin
         dropped_entry[2'(dropped_head + 2'(dropped_count))] <= pads_dropped;
       end
-      close_count <= close_count + 3'(close_push) - 3'(job_start);
-      regions_count <= regions_count + 3'(moments_field_done) - 3'(job_start);
-      dropped_count <= dropped_count + 3'(pads_field_done) - 3'(job_start);
+      close_count <= close_next;
+      regions_count <= regions_next;
+      dropped_count <= dropped_next;
+      job_ready <= close_next != 0 && regions_next != 0 && dropped_next != 0;
       if (job_start) begin
         close_head <= close_head + 2'd1;
         regions_head <= regions_head + 2'd1;
@@ -1144,11 +1153,15 @@ module hmc_solver (
   assign below = volume < $signed({1'b0, ref_read[30:0]});
   assign above = volume > $signed({1'b0, ref_read[62:32]});
 
+  logic pipe_empty;                      // record_stage == 0, from a register
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_stage <= '0;
+      pipe_empty <= 1'b1;
       in_flight <= '0;
     end else begin
+      pipe_empty <= at[13:0] == '0;
       record_stage <= at[13:0];
       in_flight <= in_flight + 4'(record_issue) - 4'(at[14]);
     end
@@ -1181,12 +1194,12 @@ module hmc_solver (
   logic [63:0] push_word;
   logic        final_push;
 
-  assign final_push = state == DRAIN && record_stage == '0 && !verdict_valid && held_valid
+  assign final_push = state == DRAIN && pipe_empty && !verdict_valid && held_valid
                       && verdict_count != 4'(VERDICTS);
   assign push = (verdict_valid && held_valid) || final_push;
   assign push_last = final_push;
   assign push_word = held_word;
-  assign drain_done = state == DRAIN && record_stage == '0 && !verdict_valid && (!held_valid || final_push);
+  assign drain_done = state == DRAIN && pipe_empty && !verdict_valid && (!held_valid || final_push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1207,6 +1220,7 @@ module hmc_solver (
   // VERDICT QUEUE
   logic [64:0] verdict_queue [VERDICTS];
   logic [2:0]  verdict_head;
+  logic [2:0]  verdict_tail;
   logic        pop;
 
   assign pop = ver_valid && ver_ready;
@@ -1217,10 +1231,12 @@ module hmc_solver (
     if (!rst_n) begin
       verdict_count <= '0;
       verdict_head <= '0;
+      verdict_tail <= '0;
       for (int i = 0; i < VERDICTS; i++) verdict_queue[i] <= '0;
     end else begin
       if (push) begin
-        verdict_queue[3'(verdict_head + 3'(verdict_count))] <= {push_last, push_word};
+        verdict_queue[verdict_tail] <= {push_last, push_word};
+        verdict_tail <= verdict_tail + 3'd1;
       end
       if (pop) verdict_head <= verdict_head + 3'd1;
       verdict_count <= verdict_count + 4'(push) - 4'(pop);
