@@ -113,6 +113,9 @@ module hmc_pixel_in
   logic        beat_last;     // beat_count is 511
   logic        frame_last;    // frame_count is 11
   logic        frame11_start; // in step at frame 11, beat 0
+  logic        at_10_510;     // position flags for the interlock, in step or not
+  logic        at_10_511;
+  logic        at_11_0;
 
   // BEAT DECODE
   logic       accept;
@@ -212,8 +215,10 @@ module hmc_pixel_in
   logic next_frame11_start;
   logic port_accept;
 
-  assign next_frame10_end = !discarding_next && frame_next == 4'(FRAMES - 2) && beat_next == 9'(BEATS - 1);
-  assign next_frame11_start = !discarding_next && frame_next == 4'(FRAMES - 1) && beat_next == 9'd0;
+  // A good beat moves the position by one, any other beat leaves it, so the
+  // next position follows from registered flags without the increment.
+  assign next_frame10_end = !discarding_next && (beat_good ? !tile_start && at_10_510 : at_10_511);
+  assign next_frame11_start = !discarding_next && (beat_good ? !tile_start && at_10_511 : at_11_0);
   assign port_accept = s_pix_tvalid && s_pix_tready;
   assign interlock = solver_busy
                      && (next_frame10_end && port_accept && !s_pix_tuser[0] && s_pix_tlast
@@ -234,6 +239,9 @@ module hmc_pixel_in
       beat_last <= 1'b0;
       frame_last <= 1'b0;
       frame11_start <= 1'b0;
+      at_10_510 <= 1'b0;
+      at_10_511 <= 1'b0;
+      at_11_0 <= 1'b0;
     end else begin
       s_pix_tready <= run && !sweep_busy && !interlock;
       discarding <= discarding_next;
@@ -243,6 +251,9 @@ module hmc_pixel_in
       beat_last <= beat_next == 9'(BEATS - 1);
       frame_last <= frame_next == 4'(FRAMES - 1);
       frame11_start <= next_frame11_start;
+      at_10_510 <= frame_next == 4'(FRAMES - 2) && beat_next == 9'(BEATS - 2);
+      at_10_511 <= frame_next == 4'(FRAMES - 2) && beat_next == 9'(BEATS - 1);
+      at_11_0 <= frame_next == 4'(FRAMES - 1) && beat_next == 9'd0;
       if (tile_start) begin
         tile_last <= header_last;
         tile_origin_x <= header_origin_x;
