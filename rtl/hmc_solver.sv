@@ -620,7 +620,7 @@ module hmc_solver (
   // MULTIPLIER
   logic [PRODUCT-1:0] partial_sum;
   logic [PRODUCT-1:0] partial_carry;
-  logic [PRODUCT-1:0] product;
+  logic [ACC-1:0]     product;           // weighted, and inverted for a subtract
   logic [3:0]         control_1;       // valid, subtract, base
   logic [3:0]         control_2;
   logic [3:0]         control_3;
@@ -651,7 +651,7 @@ module hmc_solver (
       control_1 <= {issue.valid, issue.subtract, issue.base};
       control_2 <= control_1;
       control_3 <= control_2;
-      product <= product_next;
+      product <= (ACC'($signed(product_next)) <<< (32 * digit_2)) ^ {ACC{control_2[2]}};
     end
   end
 
@@ -667,32 +667,26 @@ module hmc_solver (
   // The digit rides with the control word through the two multiplier stages.
   logic [1:0] digit_1;
   logic [1:0] digit_2;
-  logic [1:0] digit_3;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       digit_1 <= '0;
       digit_2 <= '0;
-      digit_3 <= '0;
     end else begin
       digit_1 <= issue.digit;
       digit_2 <= digit_1;
-      digit_3 <= digit_2;
     end
   end
 
   // ACCUMULATOR
-  logic signed [ACC-1:0] weighted;
   logic signed [ACC-1:0] base;
   logic signed [63:0]    cn;
 
   logic [ACC-1:0] acc_next;
 
-  assign weighted = ACC'($signed(product)) <<< (32 * digit_3);
-
   hmc_solver_add #(.WIDTH(ACC), .CUT(1'b1)) u_acc_add (
     .a        (base),
-    .b        (weighted ^ {ACC{control_3[2]}}),
+    .b        (product),
     .carry_in (control_3[2]),
     .sum      (acc_next)
   );
@@ -856,6 +850,7 @@ module hmc_solver (
   logic        quotient_top;
   logic [31:0] quotient;
   logic [65:0] remainder4;
+  logic [65:0] divisor3_next;
   logic [66:0] less1;
   logic [66:0] less2;
   logic [66:0] less3;
@@ -877,6 +872,10 @@ module hmc_solver (
   assign divide_length = divide_n ? n_length : det_length;
   assign top_bit = divide_length == '0 ? '0 : 66'(1) << (divide_length - 7'd1);
   assign remainder4 = remainder << 2;
+  hmc_solver_add #(.WIDTH(66), .CUT(1'b1)) u_triple (
+    .a(66'(divide_by)), .b(66'(divide_by) << 1), .carry_in(1'b0), .sum(divisor3_next)
+  );
+
   hmc_solver_add #(.WIDTH(67)) u_less1 (
     .a({1'b0, remainder4}), .b(~{1'b0, divisor}), .carry_in(1'b1), .sum(less1)
   );
@@ -898,7 +897,7 @@ module hmc_solver (
       quotient <= '0;
     end else if (divide_start) begin
       divisor <= 66'(divide_by);
-      divisor3 <= 66'(divide_by) + (66'(divide_by) << 1);
+      divisor3 <= divisor3_next;
       quotient_top <= top_bit == 66'(divide_by);
       remainder <= top_bit == 66'(divide_by) ? '0 : top_bit;
       quotient <= '0;
