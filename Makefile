@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/hmc.toml
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all cases model-test bench mutants coverage ci ci-flow signoff clean
+.PHONY: all cases model-test bench mutants coverage ci ci-flow signoff picture clean
 
 all: place
 
@@ -31,13 +31,21 @@ signoff: cases final
 # on any other failure, which stops CI.
 ci: model-test unit solver-test cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	$(MAKE) ci-flow
 
-# The flow through placement joins ci once the RTL elaborates.
+# Flow through placement, floorplan check with its bad-input fixtures, and
+# early sign-off on the placed database.
 ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early
+
+# LAYOUT PICTURE
+# A PNG of the placed database for the run records (make picture).
+picture:
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def' | openroad -no_splash -exit
+	DEF=$(FLOW_WORK)/3_place.def OUT=$(FLOW_WORK)/placed.png klayout -zz -r flow/layout_picture.py
 
 clean:
 	rm -rf build/*

@@ -59,6 +59,36 @@ timing comes from the kit's slow Liberty views.
      - not routed
      - not routed
      - 92,156 logic cells; 67% utilization
+   * - f1
+     - cd7d12e
+     - ABC at 4.5 ns, ``-booth``; die 5,220 x 1,305 um; placement repair
+     - placed, repaired
+     - -1.96 (-7.67 before repair)
+     - -356
+     - not run
+     - not routed
+     - not routed
+     - 88,860 logic cells; 46% utilization (OpenROAD's figure)
+   * - h1
+     - 3876aab
+     - as f1, the flow's settings at the time
+     - placed, repaired
+     - -0.838 (-3.95 before repair)
+     - -7.4
+     - not run; recovery met (+0.30)
+     - not routed
+     - not routed
+     - 91,978 logic cells; 49% utilization (OpenROAD's figure)
+   * - h2
+     - f4ad164
+     - as h1
+     - placed, repaired
+     - -0.829 (-3.05 before repair)
+     - -67.4
+     - not run; recovery -0.10 at one unwrap product flop
+     - not routed
+     - not routed
+     - 94,759 logic cells; 49% utilization (OpenROAD's figure)
    * - wrap45
      - 5856b77
      - ABC at 4.5 ns, ``SYNTH_WRAPPED_OPERATORS = 1``
@@ -70,4 +100,6 @@ timing comes from the kit's slow Liberty views.
      - 
      - the option needs ``OPENROAD_HIERARCHICAL``
 
-Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial).
+Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
+``placement_repair.rst`` (f1 and h1). Picture: ``placed_h1.png`` (h1, made
+by ``make picture``).
