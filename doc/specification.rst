@@ -529,6 +529,10 @@ horizontal band a third of the core's height. The pixel stream enters at the
 west end of the north edge; verdicts leave and AXI4-Lite enters at the east
 end of the south edge; clock, reset and scan pins sit mid-south.
 
+The regions keep the proportions of the first plan (300, 726, 450, 726, 450,
+825 and 825 um from west to east), scaled to the core's width. The table
+gives the widths on the current core, rounded to the micron.
+
 .. list-table::
    :header-rows: 1
 
@@ -536,43 +540,71 @@ end of the south edge; clock, reset and scan pins sit mid-south.
      - width (um)
      - contents
    * - input
-     - 300
+     - 361
      - pixel input under the stream pins
    * - column A
-     - 726
+     - 874
      - three accumulator banks, fringe accumulators in the channels
    * - CORDIC field
-     - 450
+     - 542
      - three CORDIC lanes, one a band
    * - column B
-     - 726
+     - 874
      - three phase banks, phase stores and unwrappers in the channels
    * - merge
-     - 450
+     - 542
      - moments and pad tracker
    * - column C
-     - 825
+     - 993
      - two moment banks and two pad banks, stacked
    * - east
-     - 825
+     - 993
      - reference bank on the north side, solver, verdict output and
        AXI4-Lite near the south-east pins
 
-The first floorplan uses a die of 4,440 x 1,110 um with a 20 um core margin,
-so the core is 4,400 x 1,070 um (4.708 mm2). The macros take 1.541 mm2, and
-about 0.9 mm2 of standard cells after scan, tree and repair gives 51.8%.
+We size the die from the placed netlist. After placement, scan stitching and
+placement timing repair the standard cells take 1.591 mm2. The clock tree and
+the later repairs add 15 to 20%, which gives 1.83 to 1.91 mm2, so we size for
+1.85 mm2. With the macros' 1.541 mm2 at 52% the core needs
+(1.85 + 1.541) / 0.52 = 6.52 mm2. A 4:1 die of 4H x H with a 20 um core
+margin gives a core of (4H - 40) x (H - 40), and H = 1,305 um leaves room for
+the rows to snap to the 0.48 um site and the 3.78 um row height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 5,220 x 1,305 um
+   * - core
+     - 5,180 x 1,265 um
+   * - rows
+     - 5,179.7 x 1,258.7 um (6.520 mm2), the area that utilization counts
+   * - utilization at 1.85 mm2 of cells
+     - 52.0%
+   * - utilization at placement (1.591 mm2)
+     - 48.0%
+
+The floorplan check reads the placed database, before the tree, and holds it
+to 52 +- 5%. The cells can therefore grow to 2.18 mm2 before the final
+figure leaves that band, and the placed cells can shrink to 1.52 mm2 before
+the placement check fails.
+
 Macros are unrotated, so their Metal4 supply pins run north-south under the
 Metal5 straps, and each macro's pins face its band's channel. Channels between
 stacked macros are at least 80 um, since 40 um channels failed global routing
 on this kit, and leave room for up to about 1 ns of hold buffering on every
 SRAM input at the slow corner.
 
-Column heights at three lanes: three 2P macros take 3 x 219.77 = 659.3 um of
-1,070, which leaves two 80 um channels and 111 um beside the core edges;
-column C takes 2 x 118.78 + 2 x 191.34 = 620.2 um and three 80 um channels
-(860 um). With ``LANES`` = 4 every second macro of columns A and B is
-mirrored about the x axis so two lanes share a channel
-(4 x 219.77 + 2 x 120 = 1,119 um in a core about 1,140 um high).
+Column heights at three lanes: each band is 1,258.7 / 3 = 419.6 um high, and
+a 2P macro (219.77 um) at the top of its band leaves a 199.8 um channel below
+it. Column C takes 2 x 118.78 + 2 x 191.34 = 620.2 um with P1 flush with the
+core's top, so the four channels below its macros are
+(1,258.7 - 620.2) / 4 = 159.6 um each before the macros snap to the rows.
+With ``LANES`` = 4 every second macro of columns A and B is mirrored about the
+x axis so two lanes share a channel (4 x 219.77 + 2 x 120 = 1,119 um, which
+fits the 1,259 um core).
 
 Clock tree
 ~~~~~~~~~~

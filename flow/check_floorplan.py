@@ -9,7 +9,7 @@ import sys
 import odb
 
 UTILIZATION_TARGET = 52.0  # cells and macros over the core, percent
-UTILIZATION_TOLERANCE = 5.0  # placement still lacks the tree and timing repair
+UTILIZATION_TOLERANCE = 5.0  # placement still lacks the tree and the later repairs
 CHANNEL_MIN = 80.0  # um between stacked macros
 HALO_MIN = 10.0  # um keep-out around every macro
 CHAINS = 8

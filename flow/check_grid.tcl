@@ -68,3 +68,34 @@ if {[llength $problems]} {
   utl::error FLW 950 "[llength $problems] macro supply problems, first: [lindex $problems 0]"
 }
 utl::info FLW 951 "$checked macro supply pin shapes joined to the grid"
+
+# SUPPLY TAPS
+# Each rail is fed at five points, on its TopMetal1 strap nearest each tenth
+# of the die width (x = (2i + 1) W / 10) at mid-height.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach net {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box yMin] <= $middle && [$box yMax] >= $middle} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    utl::error FLW 952 "$net has no TopMetal1 strap across mid-height"
+  }
+  set taps {}
+  for {set i 0} {$i < 5} {incr i} {
+    set target [expr {[$die xMin] + (2 * $i + 1) * [$die dx] / 10.0}]
+    set nearest [lindex $straps 0]
+    foreach x $straps {
+      if {abs($x - $target) < abs($nearest - $target)} { set nearest $x }
+    }
+    lappend taps [format "(%.2f, %.2f)" [expr {$nearest / double($dbu)}] [expr {$middle / double($dbu)}]]
+  }
+  utl::info FLW 953 "$net taps on TopMetal1: [join $taps {, }]"
+}

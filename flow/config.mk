@@ -33,15 +33,23 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL ?= 0
+# ABC's area script gave faster logic on this kit than the speed script. It has
+# no delay target, so ABC_CLOCK_PERIOD_IN_PS changes nothing (4,500 and 8,333 ps
+# gave one netlist).
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+# Booth maps the small multipliers left outside the solver's own, in fewer cells.
+export SYNTH_ARGS ?= -booth
 ifneq ($(LANES),)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 endif
 
 # FLOORPLAN
-export DIE_AREA = 0 0 4440 1110
-export CORE_AREA = 20 20 4420 1090
+# 4:1 die sized for 1.85 mm2 of cells beside 1.541 mm2 of macros at 52%.
+export DIE_AREA = 0 0 5220 1305
+export CORE_AREA = 20 20 5200 1285
+# West to east, in proportion to the core's width (widths of the first plan, in um)
+export HMC_REGION_WIDTHS = input 300 column_a 726 cordic 450 column_b 726 merge 450 column_c 825 east 825
 export MACRO_PLACEMENT_TCL = $(HMC_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(HMC_FLOW)/check_macros.tcl
 export MACRO_PLACE_HALO = 10 10
@@ -52,14 +60,20 @@ export POST_PDN_TCL = $(HMC_FLOW)/check_grid.tcl
 
 # PLACEMENT
 # Placement is not timing-driven, since the scan flops are rewired after
-# global placement. The cells fill about half the area left beside the macros
-# and their blockages, so the density must stay above that.
+# global placement. The cells take about a third of the area left beside the
+# macros and their blockages, so the density must stay above that.
 export PLACE_DENSITY ?= 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HMC_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HMC_FLOW)/report_place.tcl
 export HMC_SCAN_CHAINS = 8
+
+# PLACEMENT TIMING REPAIR
+# Repair stops after the worst endpoint and a tenth of the others, which
+# bounds its run time while the RTL still misses by several nanoseconds.
+export TNS_END_PERCENT = 10
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HMC_FLOW)/repair_place.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

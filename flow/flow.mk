@@ -41,7 +41,7 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_SETTINGS) \
   $(addprefix $(FLOW_ROOT)/flow/,macros.tcl check_macros.tcl pins.tcl scan_replace.tcl pdn.tcl check_grid.tcl)
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_SETTINGS) $(FLOW_ROOT)/constraints/shift.sdc \
-  $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl report_place.tcl check_constraints.tcl check_mode.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl report_place.tcl check_constraints.tcl check_mode.tcl repair_place.tcl)
 
 synth:
 	$(call flow_stage,synth,$(FLOW_RESULTS)/1_synth.odb,$(SYNTH_INPUTS),LANES=$(LANES),$(ORFS) clean_synth synth)
@@ -49,8 +49,12 @@ synth:
 floorplan: synth
 	$(call flow_stage,floorplan,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOORPLAN_INPUTS),,$(ORFS) do-floorplan)
 
+# Timing repair follows the scan stitching, and its database replaces
+# 3_place.odb, so that the checks, early sign-off and the tree all read it.
 place: floorplan
-	$(call flow_stage,place,$(FLOW_RESULTS)/3_place.odb,$(PLACE_INPUTS),,$(ORFS) do-place)
+	$(call flow_stage,place,$(FLOW_RESULTS)/3_place.odb,$(PLACE_INPUTS),,$(ORFS) do-place && \
+	  $(ORFS) do-3_6_place_repair_timing && \
+	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb)
 
 # FLOORPLAN CHECK
 FLOW_PYTHON = openroad -python -no_splash -exit -threads $(FLOW_THREADS)

@@ -16,12 +16,18 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # FLOORPLAN REGIONS
 # West edge and width of each region, in um from the core's west edge
-set region_x [dict create input 0 column_a 300 cordic 1026 column_b 1476 merge 2202 column_c 2652 east 3477]
-set region_width [dict create input 300 column_a 726 cordic 450 column_b 726 merge 450 column_c 825 east 923]
+set plan_total 0.0
+foreach {region width} $::env(HMC_REGION_WIDTHS) { set plan_total [expr {$plan_total + $width}] }
+set region_x [dict create]
+set region_width [dict create]
+set x 0.0
+foreach {region width} $::env(HMC_REGION_WIDTHS) {
+  set scaled [expr {$width * ($core_right - $core_x) / $plan_total}]
+  dict set region_x $region $x
+  dict set region_width $region $scaled
+  set x [expr {$x + $scaled}]
+}
 set band_height [expr {($core_top - $core_y) / 3.0}]
-
-# Column C stacks M0, M1, P0 and P1 from the south with equal channels.
-set stack_channel 105.0
 
 set halo 10.0
 
@@ -98,8 +104,20 @@ if {[llength $moments] != 2 || [llength $pads] != 2} {
   utl::error FLW 905 "expected two moment and two pad banks, found [llength $moments] and [llength $pads]"
 }
 
+# Column C stacks M0, M1, P0 and P1 from the south, P1 flush with the core's
+# top. Every macro has its pins on its south edge, so each of the four gaps
+# below a macro is a channel of the same height.
+set stack_height 0.0
+foreach inst [concat $moments $pads] {
+  set stack_height [expr {$stack_height + [[$inst getMaster] getHeight] / double($dbu)}]
+}
+set stack_channel [expr {($core_top - $core_y - $stack_height) / 4.0}]
 set y [expr {$core_y + $stack_channel}]
 foreach inst [concat $moments $pads] {
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  if {$inst eq [lindex $pads end]} {
+    set y [expr {$core_top - $height}]
+  }
   place_on_grid $inst [centred_x column_c [$inst getMaster]] $y R0
   set y [expr {[[$inst getBBox] yMax] / double($dbu) + $stack_channel}]
 }

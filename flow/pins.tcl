@@ -30,10 +30,21 @@ proc place_row {names edge x_start pitch} {
 }
 
 # PIXEL STREAM
-# West end of the north edge, over the pixel input region.
+# West end of the north edge, centred over the pixel input region.
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set plan_total 0.0
+foreach {region width} $::env(HMC_REGION_WIDTHS) { set plan_total [expr {$plan_total + $width}] }
+set input_width [expr {[dict get $::env(HMC_REGION_WIDTHS) input] * $core_width / $plan_total}]
+
 set pixel_pins [concat [port_names s_pix_tvalid] [port_names s_pix_tready] \
   [port_names s_pix_tlast] [port_names s_pix_tuser*] [port_names s_pix_tdata*]]
-place_row $pixel_pins north 40.0 2.52
+set pixel_start [expr {$core_x + ($input_width - 2.52 * ([llength $pixel_pins] - 1)) / 2.0}]
+if {$pixel_start < 20.0} {
+  utl::error FLW 911 "[llength $pixel_pins] pixel pins do not fit over the [format %.0f $input_width] um input region"
+}
+place_row $pixel_pins north $pixel_start 2.52
 
 # VERDICTS, AXI4-LITE AND INTERRUPT
 # East end of the south edge, under the solver and the host side.
