@@ -55,8 +55,12 @@ Fixes
   booth45, and ``-booth``     -8.64     -11,533     92,156
   ==========================  ========  ==========  ============
 
-  booth45 also carries the first solver fixes, so its gain is not the
-  settings' alone. wrap45 (wrapped operators) stopped in synthesis, because
+  A later comparison (runs f2 and f4 on cd7d12e) found the netlists with
+  ``ABC_CLOCK_PERIOD_IN_PS`` at 4,500 and 8,333 ps byte-identical: the area
+  script has no delay target, so the setting does nothing, and the steps
+  above come from the RTL (abc45 carries the re-pipelined merge units,
+  booth45 the first solver fixes) and from ``-booth``. The setting was
+  dropped from the flow. wrap45 (wrapped operators) stopped in synthesis, because
   the option needs a hierarchical OpenROAD flow.
 - A trial of ``repair_design`` and ``repair_timing`` on the abc45 database
   took the worst slack from -12.02 to -4.95 ns and TNS from -9,900 to -3,417

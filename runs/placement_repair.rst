@@ -1,9 +1,15 @@
 Placement with timing repair
 ============================
 
-Runs f1 and h1 use the outline sized for the measured area (die 5,220 x
-1,305 um), ABC at 4.5 ns with ``-booth``, and the flow's placement-stage
-``repair_timing`` after scan stitching.
+Runs f1, f5, h1 and h2 use an outline sized for the measured area (f1 a
+trial die of 5,320 x 1,330 um, the others 5,220 x 1,305 um), ``-booth``,
+and the flow's placement-stage ``repair_timing`` after scan stitching. f5
+and h2 also remove runs of more than four single-load rebuffer cells after
+repair: in f1 a chain of 48 cost one accumulator path about 5.4 ns, and
+removing the chains offline took f1 from -1.960 to -1.234 ns. On the final
+die and the same RTL, f5 reads -2.272 ns after repair (TNS -620 ns): the
+final die spreads the pixel input and legalisation after repair costs about
+0.6 ns.
 
 f1 (cd7d12e) went from -7.67 ns before repair to -1.96 ns after, TNS -356
 ns on 1,222 endpoints. The flow's per-unit report after repair::

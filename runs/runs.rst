@@ -31,7 +31,7 @@ timing comes from the kit's slow Liberty views.
      - 96,417 logic cells; 1.653 mm2 placed, 68.1% utilization
    * - abc45
      - 08421c2 and flow edits
-     - ``ABC_CLOCK_PERIOD_IN_PS = 4500``
+     - ``ABC_CLOCK_PERIOD_IN_PS = 4500`` (found later to change nothing)
      - placed, no repair
      - -12.02
      - -9,900
@@ -51,7 +51,7 @@ timing comes from the kit's slow Liberty views.
      - not recorded
    * - booth45
      - 5856b77
-     - ABC at 4.5 ns, ``SYNTH_ARGS = -booth``
+     - ``SYNTH_ARGS = -booth`` (and the ineffective ABC period)
      - placed, no repair
      - -8.64
      - -11,533
@@ -61,7 +61,7 @@ timing comes from the kit's slow Liberty views.
      - 92,156 logic cells; 67% utilization
    * - f1
      - cd7d12e
-     - ABC at 4.5 ns, ``-booth``; die 5,220 x 1,305 um; placement repair
+     - ``-booth``; die 5,320 x 1,330 um (trial); placement repair
      - placed, repaired
      - -1.96 (-7.67 before repair)
      - -356
@@ -69,6 +69,17 @@ timing comes from the kit's slow Liberty views.
      - not routed
      - not routed
      - 88,860 logic cells; 46% utilization (OpenROAD's figure)
+   * - f5
+     - cd7d12e
+     - final flow of 718ecfc: die 5,220 x 1,305 um, placement repair with
+       rebuffer-chain removal
+     - placed, repaired
+     - -2.272 (-8.454 before repair)
+     - -620.5
+     - about 550 hold buffers on the reference bank inputs, ideal clocks
+     - not routed
+     - not routed
+     - 88,849 logic cells placed; floorplan check 48.0%
    * - h1
      - 3876aab
      - as f1, the flow's settings at the time
@@ -91,7 +102,7 @@ timing comes from the kit's slow Liberty views.
      - 94,759 logic cells; 49% utilization (OpenROAD's figure)
    * - wrap45
      - 5856b77
-     - ABC at 4.5 ns, ``SYNTH_WRAPPED_OPERATORS = 1``
+     - ``SYNTH_WRAPPED_OPERATORS = 1``
      - failed in synthesis
      - 
      - 
@@ -101,5 +112,5 @@ timing comes from the kit's slow Liberty views.
      - the option needs ``OPENROAD_HIERARCHICAL``
 
 Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
-``placement_repair.rst`` (f1 and h1). Picture: ``placed_h1.png`` (h1, made
+``placement_repair.rst`` (f1, f5, h1 and h2). Picture: ``placed_h1.png`` (h1, made
 by ``make picture``).
