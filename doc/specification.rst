@@ -609,12 +609,16 @@ fits the 1,259 um core).
 Clock tree
 ~~~~~~~~~~
 
-The farthest registers are about 3.1 mm from the root. We build our own trunk
-along the long axis with a buffer about every 500 um and a tap in each
-floorplan region, budgeted at 2.3 ns of insertion at the slow corner, and
-leave the leaves to the tree builder in clusters of at most eight (the kit's
-fanout limit). SRAM clock pins hang on the register tree. The limits are
-0.6 ns of skew and 3.0 ns of insertion.
+On the first die the farthest registers were about 3.1 mm from the root. On
+the resized die (5,220 x 1,305 um) they are about 2.6 mm east or west and up
+to 1.3 mm north of the mid-south root, about 3.9 mm of wire, so the trunk
+budget below was set for the first die and must be derived again when the
+tree is built. We build our own trunk along the long axis with a buffer about
+every 500 um and a tap in each floorplan region, budgeted at 2.3 ns of
+insertion at the slow corner on the first die, and leave the leaves to the
+tree builder in clusters of at most eight (the kit's fanout limit). SRAM
+clock pins hang on the register tree. The limits are 0.6 ns of skew and 3.0
+ns of insertion.
 
 Power grid
 ~~~~~~~~~~
@@ -630,7 +634,12 @@ The static drop scales with current, so 24 mV (2%) at 1.25 times the virus
 power is 19.2 mV (1.6%) at the virus power, which is the bar the sign-off run
 applies. A hand estimate puts the virus power at 110 to 130 mW; with the
 platform's stock TopMetal1 straps (2.2 um every 75.6 um) the drop would be
-near 20 mV, so the grid is denser than stock.
+near 20 mV, so the grid is denser than stock. That estimate was made for the
+first die; the resized die has longer rails between taps and more cells, so
+it is an estimate to be replaced by the sign-off run. On the resized die the
+taps sit at x = 530.16, 1,570.16, 2,610.16, 3,650.16 and 4,690.16 um (VDD)
+and 510.16, 1,550.16, 2,590.16, 3,670.16 and 4,710.16 um (VSS), y = 652.5 um,
+as the grid check prints them.
 
 Test
 ----
