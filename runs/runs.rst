@@ -111,6 +111,11 @@ timing comes from the kit's slow Liberty views.
      - 
      - the option needs ``OPENROAD_HIERARCHICAL``
 
+The CI run of a clean checkout of 65a011a (``make ci``, 24 min 18
+s) reproduced h2's placement exactly (-0.829 ns, TNS -67.4 ns, 289
+endpoints), passed the floorplan check at 49.2% and refused both bad
+fixtures.
+
 Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
 ``placement_repair.rst`` (f1, f5, h1 and h2). Picture: ``placed_h1.png`` (h1, made
 by ``make picture``).
