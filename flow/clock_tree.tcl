@@ -108,7 +108,9 @@ proc trunk_run {name input_net x0 y0 x1 y1 {last 1}} {
 
 # SINKS
 # Every pin on clk is a sink except the clock gates, whose own loads are
-# sorted by gate.
+# sorted by gate. Each SRAM clock pin gets a leaf of its own: on a shared leaf
+# a bank's pins were joined with flops up to 600 um away (p3), which gave
+# them 700 ps of slew and a late clock.
 set free_sinks {}
 set gates {}
 foreach iterm [$clock_net getITerms] {
@@ -174,14 +176,19 @@ proc split_sinks {members parts} {
 
 # LEAF STAGES
 # Below its tap every group of sinks gets one stage: a buffer for the ungated
-# sinks and SRAM clock pins, or a copy of its clock gate. Groups are cut into
+# sinks, a buffer for each SRAM clock pin, or a copy of its clock gate. Groups are cut into
 # parts of at most leaf_size sinks, since the builder's trees get one level
 # deeper for every doubling of their sinks.
 set leaf_size 100
 set groups [dict create]
 set old_gated_nets {}
 foreach iterm $free_sinks {
-  dict lappend groups [list [tap_of $iterm] free] $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend groups [list [tap_of $iterm] free_macro_[$inst getName]] $iterm
+  } else {
+    dict lappend groups [list [tap_of $iterm] free] $iterm
+  }
 }
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -206,7 +213,7 @@ set keeper [dict create]
 dict for {tap tap_stages} $stages {
   foreach stage $tap_stages {
     lassign $stage owner members
-    if {$owner eq "free"} continue
+    if {[string match free* $owner]} continue
     if {![dict exists $keeper $owner] || [llength $members] > [llength [dict get $keeper $owner]]} {
       dict set keeper $owner $members
     }
@@ -276,7 +283,7 @@ dict for {tap tap_stages} $stages {
     set leaf_name "clk_leaf_${tap}_$index"
     lassign [centre_of $members] x y
     foreach iterm $members { $iterm disconnect }
-    if {$owner eq "free"} {
+    if {[string match free* $owner]} {
       set leaf_net [clock_buffer $stage_master $leaf_name $x $y $tap_net]
     } else {
       set original [$::clock_block findInst $owner]

@@ -75,10 +75,15 @@ export POST_GLOBAL_PLACE_TCL = $(HMC_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HMC_FLOW)/report_place.tcl
 export HMC_SCAN_CHAINS = 8
 
-# PLACEMENT TIMING REPAIR
-# Repair stops after the worst endpoint and a tenth of the others, which
-# bounds its run time while the RTL still misses by several nanoseconds.
-export TNS_END_PERCENT = 10
+# TIMING AND ELECTRICAL REPAIR
+# With the RTL frozen and placement within 0.01 ns, every stage repairs all
+# failing endpoints. On p3 a tenth left 377 endpoints failing after routing.
+export TNS_END_PERCENT = 100
+# Sign-off extracts routed nets with more capacitance than the estimates that
+# the repairs work to, and p3 routed with 334 pins over the slew limit and 154
+# over capacitance. The repairs aim 20% inside both limits.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HMC_FLOW)/repair_place.tcl
 
 # The stock metrics hang where axil_phase gates the clock ahead of the
