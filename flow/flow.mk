@@ -35,7 +35,7 @@ endef
 
 FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/func.sdc
 
-.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad early placed-netlist
+.PHONY: synth floorplan place cts grt route eco final check-floorplan check-floorplan-bad early placed-netlist
 
 SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_SETTINGS) \
@@ -62,6 +62,8 @@ CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_SETTINGS) \
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_SETTINGS) \
   $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl grt_report.tcl report_stage.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_SETTINGS)
+ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_SETTINGS) \
+  $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl report_stage.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_SETTINGS) $(FLOW_ROOT)/flow/unique_names.tcl
 
 cts: place
@@ -74,9 +76,27 @@ route: grt
 	$(call flow_stage,route,$(FLOW_RESULTS)/5_route.odb,$(ROUTE_INPUTS),,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The ECO repairs the routed layout against its extracted parasitics. It runs
+# inside the stock fill step, whose copy of 5_route.odb it replaces with the
+# repaired 6_1_fill.odb. KEEP_VARS keeps the repair settings, which the stock
+# step clears. It is off unless FLOW_ECO = 1: on p4 its detailed routing
+# still had 22 violations after 26 iterations (see runs/second_pass.rst).
+FLOW_ECO ?= 0
+
+eco: route
+	$(call flow_stage,eco,$(FLOW_RESULTS)/6_1_fill.odb,$(ECO_INPUTS),,\
+	  $(ORFS) do-6_1_fill KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl)
+
+ifeq ($(FLOW_ECO),1)
+final: eco
+	$(call flow_stage,final,$(FLOW_RESULTS)/6_final.gds,$(FINAL_INPUTS) $(FLOW_STAMPS)/eco,ECO,\
+	  $(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed \
+	    PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/unique_names.tcl && $(ORFS) do-gds)
+else
 final: route
 	$(call flow_stage,final,$(FLOW_RESULTS)/6_final.gds,$(FINAL_INPUTS),,\
 	  $(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/unique_names.tcl && $(ORFS) do-gds)
+endif
 
 # FLOORPLAN CHECK
 FLOW_PYTHON = openroad -python -no_splash -exit -threads $(FLOW_THREADS)
