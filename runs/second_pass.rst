@@ -158,3 +158,6 @@ particular repair_design made the estimated setup worse before setup
 repair recovered it, and the 67 slew pins it left are not yet explained.
 
 Pictures: ``routed_p4.png`` (Metal3 green, Metal4 orange, Metal5 red).
+
+CI (``.ci/run``, empty HOME) on a clean clone of e2a3732, the flow commit
+of this pass, passed in 23 minutes.
