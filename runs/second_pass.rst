@@ -44,8 +44,8 @@ Sign-off of p4
 
 ``signoff run signoff/hmc.toml -j 6`` on p4's final database, from a copy of
 this tree at 3021e33 plus the ECO scripts (which ``make final`` does not
-run). The DRC decks extra0 and extra4 were still running after 2 h 40 min
-when these records were written.
+run). The run took 3 h 13 min and ended SIGNOFF FAIL: 24 checks passed,
+rtl, drc and record failed, and slack, clocks and electrical are open.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,13 @@ when these records were written.
      - fail: 176 registers and 158 SRAM inputs differ, 23 undecided,
        2,517 registers unmatched by name
    * - drc
-     - no verdict yet: front-end, back-end, well and extra1, 2, 3 and 5
-       decks found no marker; extra0 and extra4 unfinished
+     - error: the extra0 and extra4 decks had not finished after 180
+       minutes (patience 3); front-end, back-end, well and extra1, 2, 3
+       and 5 decks found no marker
+   * - record
+     - fail: no ``runs/signoff.csv`` yet
+   * - levels, frozen, rebuilt, faults; goals
+     - not applicable; goals pass (2 of 2)
 
 Against p3b the failing setup endpoints rose from 489 to 561 while the worst
 fell from -2.80 to -2.18 ns; slew pins fell from 334 to 142, capacitance
