@@ -1,6 +1,10 @@
 # TREE BALANCE
 source $::env(HMC_FLOW)/clock_tree_post.tcl
 
+# SCAN ENABLE
+# The gate copies of the tree need their own enable buffers.
+source $::env(HMC_FLOW)/scan_enable_rebuild.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival, which the tree has just
 # set, so the constraints are read again before any repair.

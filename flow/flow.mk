@@ -59,7 +59,8 @@ place: floorplan
 
 # The tree stage reads the constraints again once the tree is built.
 CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_SETTINGS) $(FLOW_ROOT)/constraints/shift.sdc \
-  $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl clock_tree_post.tcl cts.tcl report_stage.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl clock_tree_post.tcl cts.tcl report_stage.tcl \
+    scan_enable.tcl scan_enable_rebuild.tcl)
 GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_SETTINGS) \
   $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl grt_report.tcl report_stage.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_SETTINGS)
