@@ -56,6 +56,9 @@ export HMC_REGION_WIDTHS = input 300 column_a 726 cordic 450 column_b 726 merge 
 export MACRO_PLACEMENT_TCL = $(HMC_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(HMC_FLOW)/check_macros.tcl
 export MACRO_PLACE_HALO = 10 10
+# Column C's channels hold only a band below each macro for its own logic
+# (macros.tcl). Empty leaves them open.
+export HMC_CHANNEL_OPEN ?= 40
 export IO_CONSTRAINTS = $(HMC_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(HMC_FLOW)/scan_replace.tcl
 export PDN_TCL = $(HMC_FLOW)/pdn.tcl
@@ -103,7 +106,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(HMC_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HMC_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Run rel missed hold by 0.056 ns at the fast corner after routing with
+# 0.05 here, on scan data pins whose clocks parted once the tree was routed.
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -183,3 +183,41 @@ foreach column {column_a column_b column_c} {
     }
   }
 }
+
+# COLUMN C CHANNELS
+# The SRAMs block Metal1 to Metal4, and only Metal5, which runs east-west,
+# crosses them, so a net between two channels of a stack has to pass round
+# a macro's end. On run rel the placer filled the channels of column C with
+# solver logic (235 to 381 solver flops a channel): 2-pin nets of 220 um
+# there routed 2,600 um, and global routing read 3 ns worse than placement.
+# Each channel of column C is blocked except a band of HMC_CHANNEL_OPEN um
+# below the macro above it, whose pins face that band. An empty setting
+# leaves the channels open.
+if {[info exists ::env(HMC_CHANNEL_OPEN)] && $::env(HMC_CHANNEL_OPEN) ne ""} {
+  set open_dbu [expr {round($::env(HMC_CHANNEL_OPEN) * $dbu)}]
+  set west [expr {round(($core_x + [dict get $region_x column_c]) * $dbu)}]
+  set east [expr {$west + round([dict get $region_width column_c] * $dbu)}]
+  set stack {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east} {
+      lappend stack [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+  set stack [lsort -integer -index 0 $stack]
+  set floor [$core yMin]
+  set blocked 0
+  foreach macro $stack {
+    lassign $macro bottom top x1 x2
+    set y1 [expr {$floor == [$core yMin] ? $floor : $floor + $halo_dbu}]
+    set y2 [expr {$bottom - $halo_dbu - $open_dbu}]
+    if {$y2 > $y1} {
+      odb::dbBlockage_create $block [expr {$x1 - $halo_dbu}] $y1 [expr {$x2 + $halo_dbu}] $y2
+      incr blocked
+    }
+    set floor $top
+  }
+  utl::info FLW 907 [format "column C: %d channels blocked, %.0f um left open below each macro" \
+    $blocked $::env(HMC_CHANNEL_OPEN)]
+}
