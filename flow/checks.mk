@@ -1,4 +1,4 @@
-.PHONY: check-clock check-clock-selftest
+.PHONY: check-clock check-clock-selftest antenna-strict antenna-strict-selftest
 
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
@@ -43,3 +43,16 @@ check-clock:
 # unbuffered net and the insertion delay is far beyond the limit.
 check-clock-selftest:
 	$(call check_refused,check-clock-selftest,$(call CHECK_CLOCK,$(FLOW_RESULTS)/3_place.odb),$(FLOW_WORK)/checks/check_clock_selftest.log,clock_insertion)
+
+# STRICT ANTENNA RULES
+# The kit's deck with a diode counted only where it protects the gate. It
+# runs on one thread for about 35 minutes on the full die.
+ANTENNA_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
+antenna-strict:
+	$(call check_logged,python3 $(FLOW_ROOT)/flow/antenna_strict.py run $(ANTENNA_GDS) hmc $(FLOW_WORK)/checks/antenna_strict,$(FLOW_WORK)/checks/antenna_strict.log)
+
+# The fixture is the report of run rel's GDS, unedited: three nets at a
+# cumulative ratio of 200.0 to 201.7.
+antenna-strict-selftest:
+	$(call check_refused,antenna-strict-selftest,python3 $(FLOW_ROOT)/flow/antenna_strict.py judge $(FLOW_ROOT)/tests/antenna/rel_strict.lyrdb,$(FLOW_WORK)/checks/antenna_strict_selftest.log,antenna_strict)
