@@ -12,7 +12,10 @@ file delete -force $work
 file mkdir $work
 set rounds [expr {[info exists ::env(HMC_ECO_ROUNDS)] ? $::env(HMC_ECO_ROUNDS) : 3}]
 set minutes [expr {[info exists ::env(HMC_ECO_MINUTES)] ? $::env(HMC_ECO_MINUTES) : 0}]
-set clock_buffers [expr {[info exists ::env(HMC_ECO_CLOCK)] ? $::env(HMC_ECO_CLOCK) : 1}]
+# Clock buffers near far loads only on request: on run ecoq the round that
+# added them lost 2.4 ns of setup, and since run rel every clock pin is
+# within the slew limit.
+set clock_buffers [expr {[info exists ::env(HMC_ECO_CLOCK)] ? $::env(HMC_ECO_CLOCK) : 0}]
 set started [clock seconds]
 
 # SESSIONS
