@@ -1,4 +1,4 @@
-.PHONY: congestion-map congestion-map-selftest routed-picture ir-maps ir-maps-selftest
+.PHONY: congestion-map congestion-map-selftest routed-picture ir-maps ir-maps-selftest clock-picture
 
 # CONGESTION MAP
 CONGESTION_DB ?= $(FLOW_RESULTS)/6_final.odb
@@ -73,3 +73,14 @@ ir-maps-selftest:
 	else \
 	  echo "ir-maps-selftest: a cut voltage file not refused (exit $$status)"; exit 1; \
 	fi
+
+# CLOCK TREE PICTURE
+# The tree stage's nets as stars from driver to loads over the macros.
+CLOCK_PICTURE_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_PNG ?= $(FLOW_WORK)/pictures/clock_tree.png
+
+clock-picture:
+	@mkdir -p $(dir $(CLOCK_PNG))
+	@rm -f $(CLOCK_PNG)
+	openroad -python -no_splash -exit -threads 1 $(FLOW_ROOT)/flow/clock_picture.py $(CLOCK_PICTURE_DB) $(CLOCK_PNG)
+	@test -s $(CLOCK_PNG) || { echo "clock-picture: no $(CLOCK_PNG)"; exit 1; }
