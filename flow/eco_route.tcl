@@ -40,10 +40,29 @@ proc unrouted_nets {block} {
   return $found
 }
 
+# The scan enable tree's cells are do-not-touch, and odb refuses to
+# disconnect their pins (ODB-0370), so the mark is lifted while the nets are
+# renewed and set again after.
 proc route_incrementally {block nets report} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  set held_nets {}
+  foreach net $nets {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held_nets [$net getName]
+    }
+  }
   global_route -start_incremental
   foreach net $nets { renew_net $block $net }
   global_route -end_incremental -congestion_report_file $report
+  foreach inst $held { $inst setDoNotTouch 1 }
+  foreach name $held_nets { [$block findNet $name] setDoNotTouch 1 }
 }
 
 set route_args [list -output_drc $::env(HMC_ECO_DRC) -verbose 1]
