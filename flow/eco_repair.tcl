@@ -60,6 +60,16 @@ est::set_parasitics_src placement
 # removal would join routed nets into one estimated from its placement.
 set setup_moves [list -skip_pin_swap -sequence sizeup,buffer,clone,split -repair_tns 100]
 
+# On p7 the new nets of a round came out of routing far slower than their
+# placement estimate: repair_design's fanout buffers (buf_1 into 279 fF,
+# 1.6 ns) took setup from -0.268 to -0.567 ns. HMC_ECO_SIZE_ONLY = 1 skips
+# repair_design and lets setup repair only resize, so every net keeps its
+# extracted wire.
+set size_only [expr {[info exists ::env(HMC_ECO_SIZE_ONLY)] && $::env(HMC_ECO_SIZE_ONLY)}]
+if {$size_only} {
+  set setup_moves [list -skip_pin_swap -sequence sizeup -repair_tns 100]
+}
+
 switch $::env(HMC_ECO_STEP) {
   setup {
     if {[info exists ::env(HMC_ECO_CLOCK)] && $::env(HMC_ECO_CLOCK)} {
@@ -69,8 +79,10 @@ switch $::env(HMC_ECO_STEP) {
 
     # The slew and capacitance margins are half the flow's, since only the
     # nets changed here are estimated.
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    eco_report "$corner $mode after repair_design"
+    if {!$size_only} {
+      repair_design -slew_margin 10 -cap_margin 10 -verbose
+      eco_report "$corner $mode after repair_design"
+    }
     repair_timing -setup {*}$setup_moves -verbose
     eco_report "$corner $mode after setup repair"
   }

@@ -84,14 +84,16 @@ route: grt
 # It runs inside the stock fill step, whose copy of 5_route.odb it replaces
 # with the best round as 6_1_fill.odb. KEEP_VARS keeps the repair settings,
 # which the stock step clears. ECO_ROUNDS bounds the rounds, and ECO_MINUTES
-# (0 for none) stops before a round that would not fit.
+# (0 for none) stops before a round that would not fit. ECO_SIZE_ONLY keeps
+# a round to resizing, see eco_repair.tcl.
 FLOW_ECO ?= 0
 ECO_ROUNDS ?= 3
 ECO_MINUTES ?= 0
+ECO_SIZE_ONLY ?= 1
 
 eco: route
-	$(call flow_stage,eco,$(FLOW_RESULTS)/6_1_fill.odb,$(ECO_INPUTS),ROUNDS=$(ECO_ROUNDS),\
-	  HMC_ECO_ROUNDS=$(ECO_ROUNDS) HMC_ECO_MINUTES=$(ECO_MINUTES) \
+	$(call flow_stage,eco,$(FLOW_RESULTS)/6_1_fill.odb,$(ECO_INPUTS),ROUNDS=$(ECO_ROUNDS) SIZE_ONLY=$(ECO_SIZE_ONLY),\
+	  HMC_ECO_ROUNDS=$(ECO_ROUNDS) HMC_ECO_MINUTES=$(ECO_MINUTES) HMC_ECO_SIZE_ONLY=$(ECO_SIZE_ONLY) \
 	  $(ORFS) do-6_1_fill KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(FLOW_ROOT)/flow/eco.tcl)
 
 ifeq ($(FLOW_ECO),1)
