@@ -167,7 +167,8 @@ Layout faults
 -------------
 
 L1 to L6 are faults of the layout flow found on the routed runs p5 and
-p6base and on the first starts of run rel. Each row names the run or check
+p6base and on the first starts of run rel, L7 to L9 those found on rel
+itself. Each row names the run or check
 that covers it.
 
 .. list-table::
@@ -230,3 +231,28 @@ that covers it.
        so 3,852 supply pins were open (first placement of run rel).
      - the supplies are joined first.
      - sign-off lvs of run rel.
+   * - L7
+     - high
+     - Solver logic in the channels of column C: nets between two channels
+       pass round a macro's end, since only Metal5 (east-west) crosses the
+       SRAMs. On rel 2-pin nets of 220 um routed up to 2,600 um, and global
+       routing read 3 ns worse than placement.
+     - each channel of column C is blocked but for a 40 um band below the
+       macro above it (``HMC_CHANNEL_OPEN``).
+     - runs p7 and p7-open (``runs/fifth_pass.rst``): with the channels open
+       global routing overflowed; blocked, it routed in 44 s at -0.141 ns.
+   * - L8
+     - high
+     - The tree stage's clock gate copies joined their original's scan enable
+       net after the enable tree was built, so one ``buf_2`` leaf drove 308
+       pins (522 slew misses on rel).
+     - the enable tree is rebuilt after the clock tree.
+     - sign-off electrical of runs p7 and p7eco (7 slew pins left, all at
+       SRAM data inputs, against 522 on rel).
+   * - L9
+     - medium
+     - One fitted clock wire value for every clock net: the spaced trunk
+       extracted at half that capacitance, so the far zones came out early
+       (skew 0.840 ns on rel).
+     - the clock wire values are fitted on the trunk nets alone.
+     - ``make check-clock`` on runs p7 and p7eco (skew 0.436 ns).

@@ -86,8 +86,9 @@ route: grt
 # which the stock step clears. ECO_ROUNDS bounds the rounds, and ECO_MINUTES
 # (0 for none) stops before a round that would not fit. ECO_SIZE_ONLY keeps
 # a round to resizing, see eco_repair.tcl.
-FLOW_ECO ?= 0
-ECO_ROUNDS ?= 3
+# One round, as run p7eco took.
+FLOW_ECO ?= 1
+ECO_ROUNDS ?= 1
 ECO_MINUTES ?= 0
 ECO_SIZE_ONLY ?= 1
 

@@ -177,6 +177,30 @@ timing comes from the kit's slow Liberty views.
      - 0 (Metal4 16.0%, Metal5 11.0%)
      - 0 after detailed routing
      - 96,198 logic cells at synthesis; 1.926 mm2 of cells, 53.2%
+   * - p7-open
+     - 3f8936c
+     - flow of f0e306f with ``HMC_CHANNEL_OPEN`` empty: scan enable tree
+       rebuilt after the clock tree, clock wire values from rel's trunk,
+       hold margin 0.1 ns
+     - global route (stopped)
+     - -0.031 placed; -0.002 after the tree
+     - not reached
+     - +0.100 after the tree
+     - 8 after 30 extra iterations (GRT-0116)
+     - not routed
+     - 3.422 mm2 design area after the tree, 52%
+   * - p7
+     - 3f8936c
+     - flow of f0e306f: as p7-open, with column C's channels blocked but
+       for 40 um below each macro
+     - GDS
+     - +0.007 placed; +0.001 after the tree; -0.141 at global route;
+       -0.268 in sign-off
+     - -2.61 in sign-off
+     - met in sign-off
+     - 0 (Metal4 16.2%, Metal5 8.0%)
+     - 0 after detailed routing
+     - 1.927 mm2 of cells, 53.2%
 
 The CI run of a clean checkout of 65a011a (``make ci``, 24 min 18
 s) reproduced h2's placement exactly (-0.829 ns, TNS -67.4 ns, 289
@@ -190,6 +214,7 @@ Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
 on it; picture ``routed_p4.png``), ``third_pass.rst`` (the complete
 sign-off of p4, the wire RC fit and p5), ``fourth_pass.rst`` (rel, the
 release run; picture ``routed_rel.png``, drop maps ``ir_vdd_rel.png`` and
-``ir_vss_rel.png``). Pictures
+``ir_vss_rel.png``), ``fifth_pass.rst`` (p7 and p7-open; pictures
+``clock_tree_p7.png`` and ``routed_p7.png``). Pictures
 of p3: ``routed_p3.png``, ``congestion_p3.png``. Picture: ``placed_h1.png`` (h1, made
 by ``make picture``).
