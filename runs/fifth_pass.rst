@@ -219,10 +219,10 @@ inputs in the same session.
 The trunk estimate now matches its extraction, so the far zones no longer
 arrive first. The remaining setup misses are in the solver's scaling and
 moment paths, each with one small cell driving a long net (``_334394_``, an
-``inv_1``, into 183 fF, 0.89 ns). The slew misses are the data inputs of
-``u_pad_bank0`` (``A_DIN[47]`` at 1.03 ns against the SRAM's 0.595 ns),
-whose drivers sit outside the 40 um band under it, and the capacitance
-misses are ``u_solver.mom_read1[28]`` (317 fF) and ``u_mom_bank0``'s
+``inv_1``, into 183 fF, 0.89 ns). The slew misses are all SRAM inputs,
+against the SRAM's 0.595 ns (``u_pad_bank0`` ``A_DIN[47]`` at 1.03 ns,
+others of both pad banks and of the accumulator banks of lanes 0 and 1),
+and the capacitance misses are ``u_solver.mom_read1[28]`` (317 fF) and ``u_mom_bank0``'s
 ``A_DOUT[13]`` (69 fF against 64).
 
 The ECO's first measurement of p7 (round 0, its own extraction and one
@@ -287,3 +287,77 @@ one ECO round (``FLOW_ECO = 1``, ``ECO_ROUNDS = 1``).
 
 A second round was not run, since it and a new sign-off would not have
 ended within the session. It is the next step for the last 0.02 ns.
+
+Sign-off of p7 and p7eco
+------------------------
+
+Both were judged by ``signoff run signoff/hmc.toml -j 8 --record`` from the
+project folder, p7eco last, so ``runs/signoff.csv`` holds p7eco's figures.
+The first sign-off of p7 was stopped by the kernel's out-of-memory killer
+while the ECO of rel, the ECO of p7 and the strict antenna deck ran beside
+it, and was run again with the rel ECO and the antenna deck stopped.
+
+::
+
+   SIGNOFF OPEN hmc (not signed off): 26 passed; open: slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+   OPEN  slack        38 of 39 items passed, 895 s
+           fail setup/func/slow_1p08V_125C: -0.020448 ns (at least 0), u_pad_bank0.u_macro/A_DOUT[43] to u_solver.pad_read0[43]$_DFF_PN0_/D; 2 of 27533 endpoints miss, by 0.03194 ns in all
+   OPEN  electrical   13 of 19 items passed, 871 s
+           fail slew/func/slow_1p08V_125C: 7 pins over; worst u_pad_bank0.u_macro/A_DIN[47] 0.9899 ns (at most 0.5952), u_pad_bank0.u_macro/A_DIN[63] 0.8177 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_solver.mom_read1[28]$_DFF_PN0_/Q 316.6 fF (at most 300), u_mom_bank0.u_macro/A_DOUT[13] 69.06 fF (at most 64)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel
+     - p7
+     - p7eco
+   * - verdict
+     - OPEN, 25 pass
+     - OPEN, 26 pass
+     - OPEN, 26 pass
+   * - worst setup, slow (ns)
+     - -1.211 (74)
+     - -0.268 (20)
+     - -0.020 (2)
+   * - worst hold (ns)
+     - -0.056 (9, fast)
+     - +0.015 (fast)
+     - +0.031 (fast)
+   * - pins over slew / capacitance, slow
+     - 522 / 10
+     - 7 / 3
+     - 7 / 2
+   * - clock skew / latency in sign-off (ns)
+     - 0.787 / 2.356
+     - 0.417 / 2.103
+     - 0.417 / 2.102
+   * - port skew (ns)
+     - 0.384
+     - 0.204
+     - 0.204
+   * - power, virus run (mW)
+     - 89.28
+     - 85.07
+     - 85.08
+   * - of it clock (mW)
+     - 42.98
+     - 39.23
+     - 39.23
+   * - IR drop VDD / VSS (mV)
+     - 7.85 / 8.28
+     - 7.08 / 7.42
+     - 7.08 / 7.42
+   * - routed wire (m), vias
+     - not recorded
+     - not recorded
+     - 7.18, 880,558
+
+The lock check passes when sign-off runs from the project folder. The
+project's checks on p7eco's final database repeat p7's (floorplan at
+53.2%, clock skew 0.436 ns and insertion 2.393 ns, 13,343 scan bits with
+none wrong, no unknown data output in 700 cycles).
+
+Not checked on p7 and p7eco: the strict antenna deck (stopped to free
+memory), the views and the kit's extra DRC decks.
