@@ -201,6 +201,17 @@ timing comes from the kit's slow Liberty views.
      - 0 (Metal4 16.2%, Metal5 8.0%)
      - 0 after detailed routing
      - 1.927 mm2 of cells, 53.2%
+   * - p7eco
+     - 3f8936c
+     - p7 and one ECO round of 5e90023 that only resizes (25 cells, 2 hold
+       buffers); release 1.1
+     - GDS
+     - -0.020 in sign-off (2 endpoints)
+     - -0.03 in sign-off
+     - met in sign-off (+0.031 at the fast corner)
+     - 0
+     - 0 after the ECO's routing
+     - 1.928 mm2 of cells, 53.2%
 
 The CI run of a clean checkout of 65a011a (``make ci``, 24 min 18
 s) reproduced h2's placement exactly (-0.829 ns, TNS -67.4 ns, 289
@@ -214,7 +225,8 @@ Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
 on it; picture ``routed_p4.png``), ``third_pass.rst`` (the complete
 sign-off of p4, the wire RC fit and p5), ``fourth_pass.rst`` (rel, the
 release run; picture ``routed_rel.png``, drop maps ``ir_vdd_rel.png`` and
-``ir_vss_rel.png``), ``fifth_pass.rst`` (p7 and p7-open; pictures
-``clock_tree_p7.png`` and ``routed_p7.png``). Pictures
+``ir_vss_rel.png``), ``fifth_pass.rst`` (p7, p7-open and p7eco, the release run; pictures
+``clock_tree_p7.png`` and ``routed_p7.png``, drop maps ``ir_vdd_p7eco.png``
+and ``ir_vss_p7eco.png``). Pictures
 of p3: ``routed_p3.png``, ``congestion_p3.png``. Picture: ``placed_h1.png`` (h1, made
 by ``make picture``).
