@@ -50,6 +50,10 @@ set_input_delay {*}$core_clock -min 0.0 $verdict_inputs
 set_output_delay {*}$core_clock -max 3.8 $verdict_outputs
 set_output_delay {*}$core_clock -min 0.0 $verdict_outputs
 
+# PHASE OBSERVATION
+set_output_delay {*}$core_clock -max 3.8 [get_ports phase_summed]
+set_output_delay {*}$core_clock -min 0.0 [get_ports phase_summed]
+
 # AXI4-LITE AND INTERRUPT
 set host_inputs [get_ports -filter "direction == input" s_axil_*]
 set host_outputs [concat [get_ports -filter "direction == output" s_axil_*] [get_ports irq]]

@@ -30,7 +30,7 @@ set_output_delay {*}$test_clock -min 0.0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
 set functional_inputs [get_ports -filter "direction == input" {s_pix_* m_ver_* s_axil_* axil_phase}]
-set functional_outputs [get_ports -filter "direction == output" {s_pix_* m_ver_* s_axil_* irq}]
+set functional_outputs [get_ports -filter "direction == output" {s_pix_* m_ver_* s_axil_* irq phase_summed}]
 set_input_delay {*}$test_clock -max 20.0 $functional_inputs
 set_input_delay {*}$test_clock -min 0.0 $functional_inputs
 set_output_delay {*}$test_clock -max 20.0 $functional_outputs

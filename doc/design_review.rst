@@ -4,7 +4,8 @@ Design review
 R1 to R9 are faults found in the plan before design work began, each shown
 on a concrete case. R10 to R14 come from a second reading of the plan against
 the requirements, in which nothing was run; each was then checked on the
-design as its row says.
+design as its row says. R16 was found when the phase latency had to be
+measured from the ports, and it added the output ``phase_summed``.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,17 @@ design as its row says.
        Run ``close_pair`` (two pairs of closes a beat apart) failed on the
        earlier RTL at verdict 47 and passes now. The units count up to seven pending closes, but the solver queues only
        four, so a longer burst of aborted last tiles is still lost there.
+   * - R16
+     - medium
+     - The phase latency limit of 18 cycles could not be measured from the
+       ports: no output shows when a beat enters the moment sums, and a probe
+       inside the design is not allowed in the bench, nor does a netlist keep
+       its names.
+     - the output ``phase_summed`` pulses for every frame-11 beat that the sums
+       take (the interface specification, Phase observation).
+     - every bench run, on RTL and netlists: each beat's latency is measured
+       and the run fails above 18 cycles, on a pulse with no beat waiting, or
+       on a beat that never enters.
 
 Layout faults
 -------------

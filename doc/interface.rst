@@ -2,8 +2,8 @@ Height-map comparator interface
 ===============================
 
 The block ``hmc`` has one pixel stream in, one verdict stream out, an
-AXI4-Lite slave for configuration and the reference bank, an interrupt, and
-the clock, reset and test pins. ``LANES`` (default 3, accepted 3 or 4) sets the
+AXI4-Lite slave for configuration and the reference bank, an interrupt, a
+phase observation output, and the clock, reset and test pins. ``LANES`` (default 3, accepted 3 or 4) sets the
 pixel stream width. Everything in this note is what a user sees at the ports
 and registers; the internal pipeline is in the specification.
 
@@ -114,6 +114,11 @@ Ports
      - 1
      - ``clk_axil``
      - interrupt, active high level
+   * - ``phase_summed``
+     - out
+     - 1
+     - ``clk``
+     - one pulse for each frame-11 beat that the moment sums take
    * - ``scan_en``
      - in
      - 1
@@ -285,6 +290,22 @@ field's last accepted beat.
 ``m_ver_tdata`` and ``m_ver_tlast`` hold while ``m_ver_tvalid`` is high and
 ``m_ver_tready`` is low.
 
+Phase observation
+-----------------
+
+``phase_summed`` is high for one ``clk`` cycle for every beat of frame 11 (the
+last frame of a tile) that enters the moment sums. The pulse comes in the
+cycle after the edge at which the sums take the beat's heights, and the pulses
+follow the order in which the beats were accepted. Beats of pixels off the bare
+board enter too, with zero heights, so every frame-11 beat of a complete tile
+gives exactly one pulse. Nothing else raises the output.
+
+A beat's phase latency is the number of ``clk`` edges from the edge that
+accepts its frame-11 beat at ``s_pix`` to the edge at which the sums take it,
+that is one less than the count to its pulse. It is 17 cycles for every beat,
+whatever the traffic, and at most 18 by the requirements. The testbench
+measures it for every beat and fails above 18.
+
 Register map
 ------------
 
@@ -443,7 +464,8 @@ synchronizers are bypassed and the pins drive the registers' resets directly.
    * - ``rst_n`` alone
      - clears the pipelines, sums, solver, registers and counters;
        ``s_pix_tready`` and ``m_ver_tvalid`` low; ``s_axil_awready``,
-       ``s_axil_wready`` and ``s_axil_arready`` low; an access already taken
+       ``s_axil_wready`` and ``s_axil_arready`` low; ``phase_summed`` low and
+       no pulse for beats accepted before the reset; an access already taken
        waits and completes after the reset. The AXI4-Lite slave and ``irq``'s
        register keep running.
    * - after ``rst_n`` ends

@@ -330,14 +330,13 @@ and pad sums:
    * - total (limit 18)
      - 18
 
-The top-level testbench measures this latency in its virus run for every
-frame-11 pixel, from the clk edge at which ``s_pix`` accepts the beat to the
-edge at which the moment sums take the pixel's height, and fails above 18
-cycles. The port register takes the beat at the accepting edge, so the 18
-registers above span 17 cycles between the two edges. The probe reads the
-moment unit by its internal names, so it is built only for our own RTL
-simulation (``make bench-phase``, with a self-test). The sign-off runs of
-the bench and the netlist simulations leave it out and print that they do.
+The port register takes the beat at the accepting edge, so the 18 registers
+above span 17 cycles between that edge and the edge at which the moment sums
+take the pixel's height. The moment unit reports each beat it takes on
+``beat_summed``, and the top registers that once more as the output
+``phase_summed``, so that the latency can be measured at the ports. The
+top-level testbench measures it in every run for every frame-11 beat, on the
+RTL and on the netlists, and fails above 18 cycles.
 
 The pad tracker takes the same height two cycles after the tag match: a tag
 stage and an accumulate stage. Both units finish a tile within 40 cycles of

@@ -22,7 +22,7 @@ PIN_LAYERS = {"Metal2", "Metal3"}
 # Pin groups: edge and the span along it, as fractions of the die width.
 PIN_GROUPS = [
     ("pixel stream", r"s_pix_", "north", 0.0, 0.1),
-    ("verdicts and host", r"(m_ver_|s_axil_|irq$)", "south", 0.75, 1.0),
+    ("verdicts and host", r"(m_ver_|s_axil_|irq$|phase_summed$)", "south", 0.75, 1.0),
     ("clock, reset and test", r"(clk$|rst_n$|axil_phase$|axil_rst_n$|scan_|test_mode$)", "south", 0.4, 0.6),
 ]
 

@@ -46,9 +46,10 @@ if {$pixel_start < 20.0} {
 }
 place_row $pixel_pins north $pixel_start 2.52
 
-# VERDICTS, AXI4-LITE AND INTERRUPT
+# VERDICTS, AXI4-LITE, INTERRUPT AND OBSERVATION
 # East end of the south edge, under the solver and the host side.
-set east_pins [concat [port_names m_ver_t*] [port_names s_axil_*] [port_names irq]]
+set east_pins [concat [port_names m_ver_t*] [port_names s_axil_*] [port_names irq] \
+  [port_names phase_summed]]
 place_row $east_pins south [expr {$die_width - 40.0 - 2.52 * ([llength $east_pins] - 1)}] 2.52
 
 # CLOCK, RESETS AND TEST

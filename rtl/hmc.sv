@@ -40,6 +40,9 @@ module hmc #(
   output logic [1:0]            s_axil_rresp,
   output logic                  irq,
 
+  // OBSERVATION
+  output logic                  phase_summed,
+
   // TEST
   input  logic                  scan_en,
   input  logic                  test_mode,
@@ -181,6 +184,7 @@ module hmc #(
   logic [63:0] moments_mom_wdata1;
   logic        moments_field_done;
   logic [47:0] moments_regions;
+  logic        moments_beat_summed;
   logic        tracker_pad_enable;
   logic        tracker_pad_write;
   logic [8:0]  tracker_pad_addr;
@@ -222,8 +226,19 @@ module hmc #(
     .mom_rdata1(mom_rdata1),
     .moments_busy(),
     .moments_field_done(moments_field_done),
-    .moments_regions(moments_regions)
+    .moments_regions(moments_regions),
+    .beat_summed(moments_beat_summed)
   );
+
+  // PHASE OBSERVATION
+  // Registered once more so that the port leaves a flop beside its pin.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      phase_summed <= 1'b0;
+    end else begin
+      phase_summed <= moments_beat_summed;
+    end
+  end
 
   hmc_pad_tracker #(
     .LANES(LANES)

@@ -27,7 +27,8 @@ module hmc_moments #(
   input  logic [63:0]           mom_rdata1,
   output logic                  moments_busy,
   output logic                  moments_field_done,
-  output logic [47:0]           moments_regions
+  output logic [47:0]           moments_regions,
+  output logic                  beat_summed
 );
 
   localparam int PIXELS = hmc_pkg::BEATS * LANES;
@@ -290,6 +291,7 @@ module hmc_moments #(
 
   assign moments_regions = written;
   assign moments_busy = tile_open || seq_active;
+  assign beat_summed = row_start || row_rest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -79,12 +79,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # PORT BUDGETS BEYOND THE LIMITS
 # The fabric launches axil_phase from its own clk register, like the pixel
-# stream. Scan ports are timed in func only so that the mode leaves no port
-# without a budget; shift gives every port half of its 40 ns period.
+# stream. phase_summed is budgeted as the verdict stream. Scan ports are timed
+# in func only so that the mode leaves no port without a budget; shift gives
+# every port half of its 40 ns period.
 [[timing.port]]
 name = "axil_phase"
 modes = ["func"]
 input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "phase_summed"
+modes = ["func"]
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "scan_*"

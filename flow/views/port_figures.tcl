@@ -32,6 +32,7 @@ set groups [dict create \
   verdict [list [get_ports m_ver_*] [get_ports m_ver_*]] \
   axil [list [get_ports {s_axil_* irq}] [get_ports {s_axil_* irq}]] \
   phase [list [get_ports axil_phase] {}] \
+  observation [list {} [get_ports phase_summed]] \
   scan_func [list [get_ports {scan_in* scan_en}] [get_ports scan_out*]]]
 set input_setup {}
 set input_hold {}
