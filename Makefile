@@ -18,10 +18,8 @@ bench: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 # PHASE LATENCY
-# The bench's virus run with HMC_TB_PROBE, which reads the moment sums inside
-# the design. Sign-off's bench rules forbid that, so this build is our own.
-# The self-test lowers the bound below the measured worst and must fail on the
-# latency alone.
+# The bench's virus run alone, timed from phase_summed. The self-test lowers
+# the bound below the measured worst and must fail on the latency alone.
 PHASE_BUILD ?= build/phase_latency
 PHASE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PHASE_FILES := tests/unit/sg13g2_slgcp_1.sv \
@@ -36,7 +34,7 @@ PHASE_LIMIT_LOW := 16
 $(PHASE_BUILD)/Vhmc_tb: $(PHASE_FILES)
 	mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-	  +define+HMC_TB_PROBE --x-assign unique --x-initial unique --top-module hmc_tb \
+	  --x-assign unique --x-initial unique --top-module hmc_tb \
 	  --Mdir $(PHASE_BUILD) $(PHASE_FILES) > $(PHASE_BUILD)/build.log 2>&1 || \
 	  { tail -20 $(PHASE_BUILD)/build.log; exit 1; }
 

@@ -297,14 +297,16 @@ Phase observation
 last frame of a tile) that enters the moment sums. The pulse comes in the
 cycle after the edge at which the sums take the beat's heights, and the pulses
 follow the order in which the beats were accepted. Beats of pixels off the bare
-board enter too, with zero heights, so every frame-11 beat of a complete tile
-gives exactly one pulse. Nothing else raises the output.
+board enter too, with zero heights. Every frame-11 beat that the input takes
+into a tile gives exactly one pulse, also in a tile that a framing error aborts
+later, and beats that the input discards give none. Nothing else raises the
+output.
 
 A beat's phase latency is the number of ``clk`` edges from the edge that
 accepts its frame-11 beat at ``s_pix`` to the edge at which the sums take it,
-that is one less than the count to its pulse. It is 17 cycles for every beat,
-whatever the traffic, and at most 18 by the requirements. The testbench
-measures it for every beat and fails above 18.
+that is one less than the count to its pulse. It is at most 18 cycles by the
+requirements, and 17 in every run of the testbench, which measures it for every
+beat and fails above 18.
 
 Register map
 ------------

@@ -57,6 +57,7 @@ module hmc_tb;
   logic [31:0] s_axil_rdata;
   logic [1:0] s_axil_rresp;
   logic irq;
+  logic phase_summed;
   logic [7:0] scan_out;
 
   hmc dut (
@@ -91,6 +92,7 @@ module hmc_tb;
     .s_axil_rdata,
     .s_axil_rresp,
     .irq,
+    .phase_summed,
     .scan_en(1'b0),
     .test_mode,
     .scan_in(8'h00),
@@ -148,6 +150,7 @@ module hmc_tb;
   logic [67:0] alternative_verdicts [0:MAX_VERDICTS];
   int tile_position [0:MAX_BEATS];
   bit field_last_beat [0:MAX_BEATS];
+  bit phase_beat [0:MAX_BEATS];        // a good frame-11 beat, from a clean start
   int stream_beats = 0;
   int op_count = 0;
   int verdict_count = 0;
@@ -166,6 +169,16 @@ module hmc_tb;
     string folder;
     int position;
     bit last_tile;
+    bit discarding;
+    bit open;
+    int frame;
+    int beat;
+    bit first;
+    bit start;
+    bit in_tile;
+    int frame_now;
+    int beat_now;
+    bit good;
 
     folder = {"tests/cases/", test, "/"};
     foreach (stream_words[index]) stream_words[index] = '0;
@@ -211,6 +224,32 @@ module hmc_tb;
       tile_position[index] = position;
       field_last_beat[index] = last_tile && position == TILE_BEATS - 1;
       if (field_last_beat[index]) field_count++;
+    end
+
+    // Frame-11 beats
+    // The core's framing checks drop the rest of a tile after a misplaced tlast or first-beat flag, or
+    // a bad region, so those beats never reach the moment sums although their tile position is frame 11.
+    discarding = 1'b1;
+    open = 1'b0;
+    frame = 0;
+    beat = 0;
+    for (int index = 0; index < stream_beats; index++) begin
+      first = stream_words[index][72];
+      start = first && stream_words[index][102:97] < REGIONS;
+      in_tile = start || (open && !first);
+      frame_now = start ? 0 : frame;
+      beat_now = start ? 0 : beat;
+      good = in_tile && stream_words[index][104] == (!start && beat == BEATS - 1);
+      phase_beat[index] = good && frame_now == FRAMES - 1;
+      if ((first && !start) || (in_tile && !good) || (!first && !discarding && !open))
+        discarding = 1'b1;
+      else if (start)
+        discarding = 1'b0;
+      if (good) begin
+        beat = (beat_now + 1) % BEATS;
+        frame = beat != 0 ? frame_now : frame_now == FRAMES - 1 ? 0 : frame_now + 1;
+      end
+      open = !discarding && (frame != 0 || beat != 0);
     end
 
     cycle_limit = 4 * stream_beats + (field_count + 4) * (STALL_CYCLES + LATENCY_LIMIT) + 1000 * op_count;
@@ -360,7 +399,7 @@ module hmc_tb;
 
     if (monitoring && $isunknown({s_pix_tready, m_ver_tvalid, m_ver_tdata, m_ver_tlast, s_axil_awready, s_axil_wready,
                                   s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid, s_axil_rdata, s_axil_rresp,
-                                  irq}))
+                                  irq, phase_summed}))
       fail("an output is unknown after reset");
 
     if (long_stalls && rst_n && core_high >= SWEEP_CYCLES && s_pix_tvalid && !s_pix_tready && m_ver_tvalid
@@ -370,40 +409,42 @@ module hmc_tb;
 
   // PHASE LATENCY
   // Clk edges from a frame-11 beat's handshake at s_pix to the edge at which the moment sums take its
-  // heights, in the steady run. The probe reads names inside the design, so it is built only with
-  // HMC_TB_PROBE. Sign-off's bench rules forbid such names, and a netlist has none.
-`ifdef HMC_TB_PROBE
+  // heights, one edge before phase_summed shows it.
   int phase_limit = 18;
   int phase_worst = -1;
   int phase_best = -1;
   int phase_beats = 0;
-  int phase_orphans = 0;   // beats at the sums with no handshake waiting
   int phase_accepted [$];
   int phase_latency;
-  logic phase_entering;
+  bit phase_discarding = 1'b1;   // the core drops beats from its reset to the next tile start
 
   initial void'($value$plusargs("phase_latency_limit=%d", phase_limit));
 
-  // A beat's heights enter the moment sums at this edge, as zeros for pixels off the bare board.
-  assign phase_entering = dut.u_moments.gate_enable && (dut.u_moments.row_start || dut.u_moments.row_rest);
-
   always @(posedge clk) begin
-    if (steady && rst_n) begin
-      if (s_pix_tvalid && s_pix_tready && tile_position[beats_accepted] >= 11 * BEATS)
-        phase_accepted.push_back(cycle);
-      if (phase_entering) begin
-        if (phase_accepted.size() == 0) begin
-          phase_orphans++;
-        end else begin
-          phase_latency = cycle - phase_accepted.pop_front();
-          if (phase_worst < 0 || phase_latency > phase_worst) phase_worst = phase_latency;
-          if (phase_best < 0 || phase_latency < phase_best) phase_best = phase_latency;
-          phase_beats++;
-        end
+    if (monitoring && phase_summed) begin
+      if (phase_accepted.size() == 0) begin
+        fail("phase_summed high with no accepted frame-11 beat waiting");
+      end else begin
+        phase_latency = cycle - 1 - phase_accepted.pop_front();
+        if (phase_worst < 0 || phase_latency > phase_worst) phase_worst = phase_latency;
+        if (phase_best < 0 || phase_latency < phase_best) phase_best = phase_latency;
+        phase_beats++;
+        if (phase_latency > phase_limit)
+          fail($sformatf("phase latency %0d cycles, limit %0d", phase_latency, phase_limit));
       end
     end
+
+    // The core reset takes effect at the second edge after rst_n falls, so the pulses up to that edge
+    // still count. Beats accepted from the first edge on are flushed with the pipeline.
+    if (!rst_n && core_low >= 1) begin
+      phase_accepted.delete();
+      phase_discarding = 1'b1;
+    end else if (rst_n && s_pix_tvalid && s_pix_tready) begin
+      if (stream_words[beats_accepted][72] && stream_words[beats_accepted][102:97] < REGIONS)
+        phase_discarding = 1'b0;
+      if (!phase_discarding && phase_beat[beats_accepted]) phase_accepted.push_back(cycle);
+    end
   end
-`endif
 
   // WATCHDOG
   int idle_cycles = 0;
@@ -827,6 +868,10 @@ module hmc_tb;
     $display("%s: %0d beats, %0d verdicts (%0d more cut off by a core reset), %0d host operations in %0d cycles", test,
              beats_accepted, verdicts_received - verdicts_skipped, verdicts_skipped, ops_done, cycle);
     $display("FIGURE cycles %0d", cycle);
+    $display("phase latency: worst %0d, best %0d over %0d beats", phase_worst, phase_best, phase_beats);
+    if (phase_accepted.size() != 0)
+      fail($sformatf("%0d accepted frame-11 beats never reached the moment sums, the first at cycle %0d",
+                     phase_accepted.size(), phase_accepted[0]));
     if (long_stalls) begin
       $display("input held at frame 11 behind stalled verdicts for %0d cycles", interlock_cycles);
       if (interlock_cycles == 0) fail("s_pix_tready never fell at frame 11 while the verdicts were stalled");
@@ -842,18 +887,8 @@ module hmc_tb;
                        field_ends.size(), unmatched_fields));
       if (worst_latency > LATENCY_LIMIT)
         fail($sformatf("last verdict %0d cycles after the field's last beat, limit %0d", worst_latency, LATENCY_LIMIT));
-`ifdef HMC_TB_PROBE
-      $display("phase latency over %0d pixels: worst %0d, best %0d cycles, limit %0d", LANES * phase_beats, phase_worst,
-               phase_best, phase_limit);
-      if (phase_beats == 0 || phase_orphans != 0 || phase_accepted.size() != 0)
-        fail($sformatf("phase latency not measured: %0d beats timed, %0d at the sums unaccepted, %0d never there",
-                       phase_beats, phase_orphans, phase_accepted.size()));
+      if (phase_beats == 0) fail("phase latency not measured: no frame-11 beat reached the moment sums");
       $display("FIGURE phase_latency_cycles %0d", phase_worst);
-      if (phase_worst > phase_limit)
-        fail($sformatf("phase latency %0d cycles, limit %0d", phase_worst, phase_limit));
-`else
-      $display("phase latency left out: built without HMC_TB_PROBE, so no name inside the design is read");
-`endif
     end
     if (!failed) $display("BENCH PASS");
     $finish;

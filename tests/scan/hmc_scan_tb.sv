@@ -47,6 +47,7 @@ module hmc_scan_tb;
     .s_axil_rdata(),
     .s_axil_rresp(),
     .irq(),
+    .phase_summed(),
     .scan_en(1'b1),
     .test_mode(1'b1),
     .scan_in(scan_in),

@@ -35,6 +35,7 @@ module moments_tb;
   logic                  moments_busy;
   logic                  moments_field_done;
   logic [47:0]           moments_regions;
+  logic                  beat_summed;
 
   hmc_moments #(.LANES(LANES)) dut (.*);
 

@@ -22,6 +22,7 @@ module hmc_xprop_tb;
   logic [31:0] s_axil_rdata;
   logic [1:0] s_axil_rresp;
   logic irq;
+  logic phase_summed;
   int errors = 0;
   int checked = 0;
   int unknown_data = 0;
@@ -59,6 +60,7 @@ module hmc_xprop_tb;
     .s_axil_rdata(s_axil_rdata),
     .s_axil_rresp(s_axil_rresp),
     .irq(irq),
+    .phase_summed(phase_summed),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in('0),
@@ -76,10 +78,10 @@ module hmc_xprop_tb;
   // Only the control outputs decide the result. Unknown data outputs are
   // counted and printed for the record.
   task automatic check_outputs(input int cycle);
-    logic [16:0] controls;
+    logic [17:0] controls;
     logic [99:0] data;
     controls = {s_pix_tready, m_ver_tvalid, m_ver_tlast, s_axil_awready, s_axil_wready,
-                s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq, scan_out};
+                s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq, phase_summed, scan_out};
     data = {m_ver_tdata, s_axil_rdata, s_axil_bresp, s_axil_rresp};
     checked++;
     if ($isunknown(data)) begin
