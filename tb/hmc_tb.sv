@@ -21,6 +21,11 @@ module hmc_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  // Bench flags above a stream word's beat
+  localparam int ALIGN_BIT = 105;       // hand the beat over on a cycle of the parity below
+  localparam int PARITY_BIT = 106;
+  localparam int SINK_READY_BIT = 107;  // m_ver_tready held high while the last beat taken has it
+
   // PORTS
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -199,7 +204,8 @@ module hmc_tb;
     stream_beats = -1;
     for (int index = 0; index <= MAX_BEATS && stream_beats < 0; index++)
       if (stream_words[index] == '1) stream_beats = index;
-      else if (stream_words[index][107:105] != 3'b000) fail($sformatf("stream.hex line %0d is malformed", index + 1));
+      else if (stream_words[index][PARITY_BIT] && !stream_words[index][ALIGN_BIT])
+        fail($sformatf("stream.hex line %0d is malformed", index + 1));
     op_count = -1;
     for (int index = 0; index <= MAX_OPS && op_count < 0; index++)
       if (host_ops[index] == '1) op_count = index;
@@ -266,6 +272,8 @@ module hmc_tb;
   int next_beat;
   bit stream_open = 1'b0;
   bit hold_stream = 1'b0;  // present a beat through a core reset and its first cycle
+  bit sink_ready = 1'b0;   // SINK_READY_BIT of the last beat taken
+  bit on_cycle;
   logic [31:0] stream_random = 32'h1;
 
   always @(posedge clk) begin
@@ -275,10 +283,15 @@ module hmc_tb;
       if (first_beat_cycle < 0) first_beat_cycle <= cycle;
       last_beat_cycle <= cycle;
       if (field_last_beat[beats_accepted]) field_ends.push_back(cycle);
+      sink_ready <= stream_words[beats_accepted][SINK_READY_BIT];
+      if (stream_words[beats_accepted][ALIGN_BIT] && cycle % 2 != int'(stream_words[beats_accepted][PARITY_BIT]))
+        fail($sformatf("beat %0d taken on a cycle of the wrong parity", beats_accepted));
     end
     if (!s_pix_tvalid || s_pix_tready) begin
       next_beat = beats_accepted + (s_pix_tvalid ? 1 : 0);
-      if (stream_open && next_beat < stream_beats && (steady || hold_stream || stream_random[2:0] != 3'd0)) begin
+      on_cycle = !stream_words[next_beat][ALIGN_BIT] || (cycle + 1) % 2 == int'(stream_words[next_beat][PARITY_BIT]);
+      if (stream_open && next_beat < stream_beats && on_cycle
+          && (steady || hold_stream || stream_random[2:0] != 3'd0)) begin
         s_pix_tvalid <= 1'b1;
         {s_pix_tlast, s_pix_tuser, s_pix_tdata} <= stream_words[next_beat][104:0];
       end else begin
@@ -300,7 +313,7 @@ module hmc_tb;
     sink_random <= xorshift(sink_random);
     if (!sink_open || sink_hold) begin
       m_ver_tready <= 1'b0;
-    end else if (steady || draining) begin
+    end else if (steady || draining || sink_ready) begin
       m_ver_tready <= 1'b1;
     end else if (long_stalls) begin
       if (stall_left > 0) begin

@@ -27,6 +27,9 @@ PROFILES = {"nominal": hm.NOMINAL, "fast": hm.FAST, "slow": hm.SLOW}
 
 PASS_BIT, BELOW_BIT = 1 << 9, 1 << 10
 
+# Bench flags above a stream word's beat
+ALIGN, ODD_CYCLE, SINK_READY = 1 << 105, 1 << 106, 1 << 107
+
 
 # BOARD
 
@@ -301,6 +304,7 @@ class Case:
         self.unchecked = set()   # fields left out of the intent check
         self.allow_alt = False
         self.racing = set()      # records whose verdict may race a host write
+        self.flags = {}          # beat index to bench flags
         self.ratio1 = RATIO1
         self.ratio2 = RATIO2
         self.vscale = VSCALE
@@ -324,6 +328,13 @@ class Case:
 
     def field(self, expected):
         self.intent.append(dict(expected))
+
+    def align(self, beat, odd):
+        self.flags[beat] = self.flags.get(beat, 0) | ALIGN | (ODD_CYCLE if odd else 0)
+
+    def sink_ready(self, first, last):
+        for beat in range(first, last + 1):
+            self.flags[beat] = self.flags.get(beat, 0) | SINK_READY
 
     # host operations
 
@@ -1126,8 +1137,8 @@ def diff(first, second):
 def write_case(folder, case, ops, nominal, alternates):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "stream.hex", "w") as stream:
-        for tdata, tuser, tlast in case.beats:
-            stream.write("%027x\n" % (int(tlast) << 104 | tuser << 72 | tdata))
+        for index, (tdata, tuser, tlast) in enumerate(case.beats):
+            stream.write("%027x\n" % (case.flags.get(index, 0) | int(tlast) << 104 | tuser << 72 | tdata))
         stream.write("f" * 27 + "\n")
 
     with open(folder / "host.hex", "w") as host:
