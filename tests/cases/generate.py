@@ -669,20 +669,28 @@ def case_ninth_pad():
         outcome.update({record: "below" for record in dropped})
         return outcome
 
-    case.add(case.tile(960, 640, 12, True))
+    first = case.add(case.tile(960, 640, 12, True))
+    case.align(first + TILE_BEATS - 1, odd=False)
     case.field(only(nine, dropped=[97]))
     case.add(case.tile(1008, 640, 13, True))
     case.field(only(clean))
-    case.add(case.tile(960, 672, 14, True))
+    last = case.add(case.tile(960, 672, 14, True)) + TILE_BEATS - 1
+    case.align(last, odd=False)
     case.field(only(ten, dropped=[48, 49]))
 
     # Three fields of one aborted tile each close while the solver works on the field above, so
     # their closes queue behind it with a different dropped flag.
+    # The nine-pad and ten-pad fields close on even cycles and the aborted ones on odd cycles,
+    # and the verdict stream stays ready from the ten-pad close on, so each queued field starts
+    # a fixed number of cycles after its close. A dropped-flag queue read that lands two entries
+    # off in cycles of one parity then gives the second aborted field the nine-pad field's flag.
     for number in range(3):
         short = case.tile(1008, 672, 13, True)[:600 + 100 * number]
         short[-1] = short[-1][:2] + (True,)
-        case.add(short)
+        start = case.add(short)
+        case.align(start + len(short) - 1, odd=True)
         case.field(only(()))
+    case.sink_ready(last, case.at - 1)
     case.finals()
     return case
 
