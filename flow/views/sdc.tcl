@@ -11,16 +11,38 @@ sta::set_analysis_type_cmd on_chip_variation
 read_parasitics
 
 # PORT BUDGETS AS NUMBERS
-# Each reference pin's late and early rising arrival at this corner is added
-# to an input delay and taken off an output delay, which is how the timer
-# applies a reference pin. Without one, the timer counts a delay on a
-# generated clock from that clock's first source pin, so the arrival there
-# is taken back out.
-proc insertion {clock side} {
-  set source [lindex [get_property [get_clocks $clock] sources] 0]
-  if {![get_property [get_clocks $clock] is_generated] || [get_ports -quiet [get_full_name $source]] ne ""} { return 0.0 }
-  return [get_property $source arrival_${side}_rise]
+# Each reference pin's arrival at this corner is added to an input delay and
+# taken off an output delay. For a plain number the timer adds a generated
+# clock's insertion at its first source pin, in the data's sense at an input
+# and in the capture sense (early for -max, late for -min) at an output, so
+# that insertion is taken back out.
+# With a reference pin an output is captured at the capture-sense insertion
+# of the gate copy that clocks the pin, plus the data-sense delay from there
+# to the pin. The copies' early to late spreads differ by a few ps, so the
+# number is built from that copy and not from the first one.
+proc insertion {clock side edge {pin ""}} {
+  set clock [get_clocks $clock]
+  set source [lindex [get_property $clock sources] 0]
+  if {![get_property $clock is_generated] || [get_ports -quiet [get_full_name $source]] ne ""} { return 0.0 }
+  if {$pin ne ""} { set source [clock_source $clock $pin] }
+  return [get_property [get_pins $source] arrival_${side}_$edge]
 }
+
+# The source pin of a generated clock that starts its path to a pin
+proc clock_source {clock pin} {
+  set sources [lmap source [get_property $clock sources] {get_full_name $source}]
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set found ""
+  while {[$paths has_next]} {
+    set start [get_full_name [[[$paths next] start_path] pin]]
+    if {$start in $sources} { set found $start }
+  }
+  $paths finish
+  if {$found eq ""} { error "no source pin of [get_full_name $clock] clocks $pin" }
+  return $found
+}
+
 set written $::env(VIEWS_WORK_DIR)/written_$::env(VIEWS_MODE)_$::env(VIEWS_CORNER).sdc
 write_sdc -no_timestamp -digits 4 $written
 set input [open $written]
@@ -45,8 +67,15 @@ foreach line $lines {
       error "no $side arrival at the reference pin $pin"
     }
     if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $middle -> clock]} { error "no clock in: $line" }
-    set offset [expr {$arrival - [insertion $clock $side]}]
-    set number [expr {$direction eq "input" ? $value + $offset : $value - $offset}]
+    if {$direction eq "input"} {
+      set number [expr {$value + $arrival - [insertion $clock $side $edge]}]
+    } else {
+      set other [expr {$side eq "max" ? "min" : "max"}]
+      set capture [expr {[insertion $clock $other $edge $pin] - [insertion $clock $side $edge $pin]}]
+      set number [expr {$value - ($arrival + $capture - [insertion $clock $other $edge])}]
+    }
+    # Rounded toward the pessimistic side: up for -max, down for -min
+    set number [expr {$side eq "max" ? ceil($number * 1e4 - 1e-6) / 1e4 : floor($number * 1e4 + 1e-6) / 1e4}]
     set options [regsub -all { -(max|min)\M} $middle ""]
     lappend resolved [format "%s %.4f %s -%s %s" $command $number $options $side $tail]
   }
