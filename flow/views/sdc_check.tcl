@@ -16,6 +16,8 @@ read_parasitics
 set input [open $::env(VIEWS_PORTS_FILE)]
 set differences 0
 set ports 0
+set lowest 0.0
+set highest 0.0
 foreach line [split [string trim [read $input]] \n] {
   lassign $line name setup hold
   incr ports
@@ -23,6 +25,10 @@ foreach line [split [string trim [read $input]] \n] {
   foreach side {max min} recorded [list $setup $hold] {
     set now [get_property $port slack_$side]
     if {$now eq $recorded} continue
+    if {[string is double -strict $now] && [string is double -strict $recorded]} {
+      set lowest [expr {min($lowest, $now - $recorded)}]
+      set highest [expr {max($highest, $now - $recorded)}]
+    }
     # Outputs on the divided clock lose a few ps of clock reconvergence
     # credit once their reference register is gone, so a slack may be lower
     # by up to 10 ps and never higher.
@@ -33,6 +39,8 @@ foreach line [split [string trim [read $input]] \n] {
   }
 }
 close $input
+puts [format "%s: %d ports, slacks from %.2f to %+.2f ps against the project's SDC" \
+  [file tail $sdc] $ports [expr {$lowest * 1000}] [expr {$highest * 1000}]]
 if {$differences} {
   puts "[file tail $sdc]: $differences port slacks differ from the project's SDC"
   exit 1
