@@ -7,16 +7,24 @@ core clock of 120 MHz, an AXI4-Lite slave at 60 MHz whose clock is derived
 inside the block, and eight scan chains. These notes give what the chip
 needs to place, power, clock, constrain and test the block. The design is
 described in the *Height-map comparator specification* and the ports and
-registers in the *Height-map comparator interface*. Figures of the release
-run are taken from run rel at commit
-4d8cd77, whose sign-off (commit 6b64136) ends SIGNOFF OPEN: the block is
-not signed off (setup, slew and capacitance misses, ``signoff/pending``).
+registers in the *Height-map comparator interface*. Figures are those of
+the release run, p8. Its layout is the flow of commit efcbdc4 with two
+post-route ECO rounds, its sign-off configuration is that of commit 6705fd7
+and its views were written at commit 8712a7d. Sign-off ends SIGNOFF OPEN
+with 28 checks passed, so the block is not signed off. Only the ``goals``
+check is open, because the phase latency goal has no figure in sign-off (a
+``tool:`` row in ``signoff/pending``). Setup is met by 0.009 ns and hold by
+0.031 ns.
 
 Views
 -----
 
 ``make views`` writes the views from the final database of the release run.
 Each view names its commit and run, and ``MANIFEST`` holds their checksums.
+The views of run p8 take their parasitics from its sign-off run, and their
+checks passed. Each timing model is within 1.2 ps of the whole block at 590
+port times, and each SDC gives the project's slack at all 307 ports to
+within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -82,10 +90,10 @@ The table lists the pins west to east with the x of each run's first and last
 pin centre. Bits of a bus are in ascending order, and pins snap to the Metal2
 tracks, so single steps vary around the run's mean pitch (2.52 um at the
 ends, 5.04 um in the middle). The table is printed by ``flow/pin_table.tcl``
-from the placed database of run p6base (``HMC_PIN_ODB=DATABASE openroad -exit
+from the final database of run p8 (``HMC_PIN_ODB=DATABASE openroad -exit
 -no_splash -no_init flow/pin_table.tcl``). The pins follow from
-``flow/pins.tcl`` and the die alone, and the globally routed database of the
-same run gives the same table.
+``flow/pins.tcl`` and the die alone, and the placed database of run p6base
+gives the same table.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +407,10 @@ chip's paths within their budgets, its registers may be clocked later than
 that mean by the least of our setup slack at the inputs and hold slack at the
 outputs, and earlier by the least of our hold slack at the inputs and setup
 slack at the outputs. The table gives both for each corner, for the ports of
-both clocks, as ``make views-figures`` measures them on the views' own SDC
-and SPEF (the port slacks below are the worst over the three corners).
+both clocks, as the script of ``make views-figures``
+(``flow/views/port_figures.tcl``) measures them on the views of run p8 with
+their own SDC and SPEF (the port slacks below are the worst over the three
+corners).
 
 .. list-table::
    :header-rows: 1
@@ -411,20 +421,20 @@ and SPEF (the port slacks below are the worst over the three corners).
      - chip registers early by at most (ns)
      - chip registers late by at most (ns)
    * - slow
-     - 2.472
-     - 2.304
-     - 0.258
-     - 0.271
+     - 2.208
+     - 2.193
+     - 0.419
+     - 0.344
    * - typical
-     - 1.587
-     - 1.483
-     - 0.169
-     - 0.146
+     - 1.420
+     - 1.417
+     - 0.241
+     - 0.204
    * - fast
-     - 1.104
-     - 1.032
-     - 0.097
-     - 0.075
+     - 0.988
+     - 0.988
+     - 0.132
+     - 0.118
 
 The block is timed with 0.25 ns of setup and 0.05 ns of hold uncertainty on
 every clock and 5% early and late derates on cells and nets.
@@ -447,9 +457,10 @@ path inside the block, so the chip has no crossing of its own at the
 AXI4-Lite ports.
 
 ``axil_phase`` has the budget of the pixel stream, from 0.0 to 3.3 ns after
-the mean arrival of ``clk``. The gate samples it near the root, about 2 ns
-ahead of that mean arrival, and the budget already leaves room for that
-insertion and for the wire from the pin to the gate. The gate's latch is open
+the mean arrival of ``clk``. The gate and its five copies in the clock
+tree sample it 0.5 to 0.7 ns ahead of that mean arrival at the slow corner
+in run p8, and the budget already leaves room for that insertion and for
+the wire from the pin to the gates. The gate's latch is open
 while ``clk`` is low, so ``axil_phase`` must be settled before each rising
 edge at the gate and must not change until after it.
 
@@ -521,50 +532,50 @@ corners.
      - ``clk``, 8.333 ns
      - 0.0, 3.3
      - 0.0, 3.3
-     - 1.858
-     - 0.150
+     - 2.227
+     - 0.132
    * - ``m_ver_*``
      - func
      - ``clk``
      - 0.0, 3.8
      - 0.0, 3.8
-     - 0.939
-     - 0.075
+     - 1.022
+     - 0.118
    * - ``s_axil_*``, ``irq``
      - func
      - ``clk_axil``, 16.667 ns
      - 0.0, 8.3
      - 0.0, 8.3
-     - 1.292
-     - 0.173
+     - 1.273
+     - 0.166
    * - ``axil_phase``
      - func
      - ``clk``
      - 0.0, 3.3
      -
-     - 1.812
-     - 0.423
+     - 2.166
+     - 0.563
    * - ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``
      - func
      - ``clk``
      - 0.0, 3.3
      - 0.0, 3.3
-     - 3.094
-     - 0.097
+     - 3.190
+     - 0.198
    * - every data port, ``axil_phase`` included
      - shift
      - ``clk``, 40 ns
      - 0.0, 20.0
      - 0.0, 20.0
-     - 12.597
-     - 0.075
+     - 12.735
+     - 0.105
    * - ``rst_n``, ``axil_rst_n``
      - both
      - none
      - at most 4.0 ns (func) or 20.0 ns (shift) from the pin inside the
        block, no hold
      -
-     - 1.718
+     - 1.712
      -
 
 ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
@@ -580,7 +591,7 @@ Scan
 
 Every flop, the reset synchronizers included, is a scan flop. The flops are
 stitched by location into eight chains from ``scan_in[i]`` to
-``scan_out[i]``, about 1,617 flops each and balanced within ten flops (Test
+``scan_out[i]``, about 1,649 flops each and balanced within ten flops (Test
 in the specification). Each chain starts and ends on
 flops near the scan pins and ends in a buffer. No chain ends on a
 synchronizer's first stage. The SRAMs are outside the chains.
@@ -591,21 +602,21 @@ synchronizer's first stage. The SRAMs are outside the chains.
    * - chain
      - flops
    * - 0
-     - 1,649
+     - 1,650
    * - 1
      - 1,649
    * - 2
      - 1,649
    * - 3
-     - 1,650
+     - 1,649
    * - 4
      - 1,648
    * - 5
-     - 1,650
+     - 1,649
    * - 6
      - 1,649
    * - 7
-     - 1,649
+     - 1,650
    * - total
      - 13,193
 
@@ -658,7 +669,8 @@ Power and IR drop
 
 Sign-off measures power in ``func`` at the typical corner on the virus
 workload of the top-level bench, at 120 MHz, and the static drop of each
-rail at that power from the five taps above.
+rail at that power from the five taps above. The figures are those of run
+p8.
 
 .. list-table::
    :header-rows: 1
@@ -666,15 +678,15 @@ rail at that power from the five taps above.
    * - item
      - value
    * - power, virus workload
-     - 89.3 mW
+     - 85.1 mW
    * - mean current per rail
-     - 74.4 mA
+     - 70.9 mA
    * - static drop on ``VDD``
-     - 7.85 mV
+     - 7.08 mV
    * - static drop on ``VSS``
-     - 8.28 mV
+     - 7.42 mV
    * - worst drop against 1.2 V
-     - 0.69 %, limit 1.6%
+     - 0.62%, limit 1.6%
 
 Drops of the levels add. A cell of the block sees the chip's drop from its
 supply to our taps plus our own drop from the taps to the cell, so our share
@@ -718,10 +730,18 @@ Not checked
   which had not finished after 180 minutes on the full die of run p4. A
   release run of sign-off leaves them out above 10,000 cells, and our
   configuration does the same on every run. The main, well and antenna rules
-  ran.
-- Current density is not judged by sign-off. Its IR step writes the current
-  of every grid segment of each rail, and no check of ours reads it, so
-  electromigration in our straps and at the taps is open.
+  ran. Density rules were not checked, and the GDS has filler cells but no
+  metal density fill.
+- The kit's antenna deck made strict, with a diode counted only where it
+  protects the gate (``make antenna-strict``), fails run p8's GDS with six
+  gates over the cumulative ratio of 200, the worst at 200.9. The sign-off
+  deck passes them.
+- Current density is not judged by sign-off. Our own check (``make
+  current-density``) compares the current of every grid segment from its IR
+  step with the technology LEF's DC limits and passed on run p8, at worst
+  85.2% of the limit on a ``VSS`` Metal1 rail beside tap 4. It reads the via
+  limits as mA per cut, which implies about 8 to 11 mA/um2 on every cut
+  layer. The chip's TopVia2 cuts at the taps are outside our check.
 - Sign-off times the block against its own budgets and does not judge
   whether the chip's budgets match them.
 - Capture timing in ``test_mode`` has no constraint mode of its own (Scan).

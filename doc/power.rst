@@ -1,9 +1,11 @@
 Height-map comparator power notes
 =================================
 
-The block draws 89.28 mW on the virus workload at 120 MHz, at the typical
-corner (1.2 V, 25 C), in sign-off run rel (commit 4d8cd77). Every figure
-below comes from that run unless it names another. Power is computed in
+The block draws 85.10 mW on the virus workload at 120 MHz, at the typical
+corner (1.2 V, 25 C), in run p8. Run p8 is the layout of the flow at commit
+efcbdc4 with its two post-route ECO rounds, judged by the sign-off
+configuration of commit 6705fd7. Every figure below comes from that run
+unless it names another. Power is computed in
 mode ``func`` on the final netlist with its extracted parasitics, from the
 activity of the top-level testbench's virus run. Glitches are not counted,
 because that run simulates the netlist without cell delays.
@@ -36,7 +38,7 @@ run, so the average includes the reset, the sweep after it and every cycle
 without a beat. A beat is taken on 68% of the cycles.
 
 The SRAM accesses below are the enable duty cycles that sign-off recorded
-for run rel, times the 36,168 cycles.
+for run p8, times the 36,168 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +60,7 @@ for run rel, times the 36,168 cycles.
      - 3
      - 2,048
      - 4,096
-     - 0.094
+     - 0.093
    * - moments M0, M1
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 2
@@ -88,13 +90,11 @@ after reset.
 Power by group
 --------------
 
-Sign-off gives the split as the figures ``clock_power_mw``,
-``sequential_power_mw``, ``combinational_power_mw`` and ``macro_power_mw``
-of the run's report. Run rel was stopped after its power and ``ir`` checks
-and before it wrote that report, so these figures are missing. The split
-below is the sum of sign-off's per-instance power table of run rel, grouped
-by the clock and register lists of its power check. Those lists count the
-eleven SRAMs as registers, and we show them on their own line.
+The split below is sign-off's own, from the figures ``clock_power_mw``,
+``sequential_power_mw``, ``macro_power_mw`` and ``combinational_power_mw``
+of run p8's report. The instance counts come from the clock and register
+lists of its power check and its per-instance power table, which give the
+same split when summed. Filler cells draw no power and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -103,26 +103,26 @@ eleven SRAMs as registers, and we show them on their own line.
      - instances
      - power (mW)
    * - clock tree (buffers and clock gates)
-     - 6,730
-     - 42.98
+     - 6,434
+     - 39.25
    * - flip-flops
      - 13,193
-     - 33.39
+     - 33.33
    * - SRAMs
      - 11
-     - 8.62
+     - 8.63
    * - combinational
-     - 105,640
-     - 4.29
+     - 106,244
+     - 3.90
    * - total
      -
-     - 89.28
+     - 85.10
 
-Internal power is 71.58 mW, switching power 17.68 mW and leakage 0.030 mW,
+Internal power is 68.51 mW, switching power 16.56 mW and leakage 0.030 mW,
 and leakage is included in each group above. The total agrees with the
-89.3 mW that the IR solver reports for both rails. The clock tree and the
+85.1 mW that the IR solver reports for both rails. The clock tree and the
 clock pins of the flip-flops take most of the power, and the three
-accumulator banks take 7.87 mW of the 8.62 mW in SRAMs.
+accumulator banks take 7.87 mW of the 8.63 mW in SRAMs.
 
 Taps
 ----
@@ -160,7 +160,7 @@ Static drop
 
 The requirement is 24 mV (2% of 1.2 V) at 1.25 times the virus power. The
 static drop scales with current, so sign-off applies 19.2 mV (1.6%) at the
-virus power. Its ``ir`` check passed both rails in run rel.
+virus power. Its ``ir`` check passed both rails in run p8.
 
 .. list-table::
    :header-rows: 1
@@ -170,43 +170,43 @@ virus power. Its ``ir`` check passed both rails in run rel.
      - at 1.25 times
      - against 24 mV
    * - ``VDD``
-     - 7.85 mV (0.65%)
-     - 9.81 mV
+     - 7.08 mV (0.59%)
+     - 8.85 mV
      - met
    * - ``VSS``
-     - 8.28 mV (0.69%)
-     - 10.35 mV
+     - 7.42 mV (0.62%)
+     - 9.27 mV
      - met
 
-Both worst points lie in the merge region, close to the middle between
-taps 2 and 3 and about 150 um from the tap row, where the path to the
+Both worst points lie in the merge region, 40 to 70 um west of the middle
+between taps 2 and 3 and south of the tap row, where the path to the
 nearest tap is longest. The merge region holds no SRAM, so no Metal5 strap
 carries current east-west there, and only the Metal1 rails do. Each point
-sits on a clock branch buffer with the padding stages that balance its
-arrival.
+sits among the padding stages in front of clock branch buffers.
 
-- ``VDD``: 1.192155 V at (3076.3, 804.7) um, 54 um west of the middle
-  between taps 2 and 3 and 152 um north of the tap row. Here 20
-  ``sg13g2_buf_8`` padding stages (``clk_feed_pad_1_*`` and
-  ``clk_feed_pad_2_*``) stand in front of two ``sg13g2_buf_16`` branch
-  buffers, and the clock buffers of this 60 x 30 um patch draw 0.31 mW.
-  The 100 x 100 um square around the point draws 0.64 mW, 4.7 times the
-  mean density of the core (13.6 mW/mm2), almost all of it in clock
-  buffers.
-- ``VSS``: 8.28 mV at (3117.1, 499.0) um, 13 um west of the middle between
-  taps 2 and 3 and 153 um south of the tap row, on the row of the branch
-  buffer ``clk_branch_84_cell`` (``sg13g2_buf_16``) and its padding stages,
-  beside registers of the solver. The 100 x 100 um square around the point
-  draws 0.42 mW, 3.1 times the mean density, and clock buffers take 0.38 mW
-  of it.
+- ``VDD``: 1.192918 V at (3063.3, 154.5) um, 67 um west of the middle
+  between taps 2 and 3 and 498 um south of the tap row, on the clock buffer
+  ``clkbuf_3_1__f_clk_leaf_63_7``. Here 18 ``sg13g2_buf_8`` padding stages
+  (``clk_feed_pad_1_*`` and ``clk_feed_pad_2_*``) stand in front of two
+  ``sg13g2_buf_16`` branch buffers, and these 20 cells draw 0.26 mW in a
+  patch of about 50 x 25 um. The 100 x 100 um square around the point
+  draws 0.55 mW, 4.2 times the mean density of the core (13.0 mW/mm2), and
+  the clock tree takes 0.39 mW of it.
+- ``VSS``: 7.42 mV at (3089.7, 484.1) um, 40 um west of the middle between
+  taps 2 and 3 and 168 um south of the tap row, on the padding stage
+  ``clk_feed_pad_1_81_cell``. It is one of 24 ``sg13g2_buf_8`` stages in
+  front of the branch buffers ``clk_branch_83_cell`` to
+  ``clk_branch_85_cell`` (``sg13g2_buf_16``), beside registers of the
+  solver. The 100 x 100 um square around the point draws 0.67 mW, 5.1 times
+  the mean density, and the clock tree takes 0.50 mW of it.
 
 On run p6base the worst points lay in the east region instead. The drop
-maps of run rel are drawn by ``make ir-maps`` from sign-off's voltage files,
+maps of run p8 are drawn by ``make ir-maps`` from sign-off's voltage files,
 with the taps marked.
 
-.. image:: ../runs/ir_vdd_rel.png
+.. image:: ../runs/ir_vdd_p8.png
 
-.. image:: ../runs/ir_vss_rel.png
+.. image:: ../runs/ir_vss_p8.png
 
 Hot spots
 ---------
@@ -238,14 +238,21 @@ judged by sign-off's ``ir`` check alone, at that database's virus power of
 
 They are not part of the grid, because the drop sits far inside its limit
 and the straps would take about a tenth of the Metal5 tracks in those
-regions. Run rel is built on the grid without them.
+regions. Run p8 is built on the grid without them.
 
 Not covered
 -----------
 
 - Current density is not judged by sign-off. Its IR step writes the current
-  of every grid segment of each rail (largest segment current in run rel
-  11.3 mA on ``VDD`` and 8.3 mA on ``VSS``), and no check of ours reads it.
+  of every grid segment of each rail (largest segment current in run p8
+  11.9 mA on ``VDD`` and 8.55 mA on ``VSS``, both on TopMetal1 at tap 0),
+  and our own check (``make current-density``) compares them with the
+  technology LEF's DC limits. On run p8 it passed, with the worst segment
+  at 85.2% of its limit on a ``VSS`` Metal1 rail at (4709.590, 635.040) um,
+  beside tap 4. The check reads the via limits as mA per cut, since the
+  sign-off command's documentation (``signoff help closing``, section
+  Power) gives the LEF's units as mA per um or per cut. Per cut, the limits
+  imply about 8 to 11 mA/um2 on every cut layer.
 - SRAM power rests on the kit's Liberty views: an energy per clock edge for
   each state of the enables, with no dependence on slew or load, and a
   leakage figure. The kit ships these views at the typical, slow and fast
