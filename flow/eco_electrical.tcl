@@ -91,7 +91,14 @@ proc eco_pin_xy {pin} {
 set ::eco_buffers 0
 proc eco_buffer {pin kind net driver} {
   incr ::eco_buffers
-  set name eco_electrical_$::eco_buffers
+
+  # Names count on from the buffers of earlier rounds.
+  set block [ord::get_db_block]
+  set index $::eco_buffers
+  while {[$block findInst eco_electrical_$index] ne "NULL" || [$block findNet eco_electrical_${index}_net] ne "NULL"} {
+    incr index
+  }
+  set name eco_electrical_$index
   set net_name [get_full_name $net]
   if {$kind eq "cap"} {
     # The driver is overloaded: a strong buffer beside it takes every load.
@@ -184,5 +191,44 @@ proc eco_electrical {} {
   puts "FLW eco electrical: $resized drivers resized, $::eco_buffers buffers, [llength [eco_electrical_violators]] violations left"
   foreach line $left { puts "FLW eco electrical:   $line" }
 }
+
+# WIRE-BOUND STAGES
+# A stage of a failing path whose driver already has its largest size and
+# spends more than eco_wire_delay ns on its net gets a strong buffer beside
+# the driver, which takes every load. Resizing cannot speed such a stage up:
+# on p9 a nor4_2 took 1.21 ns into 0.104 pF of wire, and two rounds of
+# resizing left the path at -0.28 ns.
+set ::eco_wire_delay 0.6
+proc eco_wire_stages {} {
+  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set done {}
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+        set delay [expr {$arrival - $previous}]
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $pin]
+        if {$delay > $::eco_wire_delay && $name ni $done && [get_pins -quiet [get_full_name $inst]/CLK] eq ""
+            && ![[[sta::sta_to_db_inst $inst] getMaster] isBlock] && [eco_larger_cell $inst] eq ""} {
+          lappend done $name
+          set net [get_nets -of_objects $pin]
+          puts [format "FLW eco wire stage: %s %s %.3f ns into %d loads, buffer beside it" \
+            $name [get_property $inst ref_name] $delay [llength [get_pins -of_objects $net -filter "direction == input"]]]
+          eco_buffer $name cap $net $pin
+        }
+      }
+      set previous $arrival
+    }
+  }
+  puts "FLW eco wire stages: [llength $done] buffered"
+}
+
 set ::eco_buffered [dict create]
 eco_electrical
+if {![info exists ::env(HMC_ECO_WIRE_STAGES)] || $::env(HMC_ECO_WIRE_STAGES)} {
+  eco_wire_stages
+}
