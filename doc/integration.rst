@@ -8,23 +8,21 @@ inside the block, and eight scan chains. These notes give what the chip
 needs to place, power, clock, constrain and test the block. The design is
 described in the *Height-map comparator specification* and the ports and
 registers in the *Height-map comparator interface*. Figures are those of
-the release run, p8. Its layout is the flow of commit efcbdc4 with two
-post-route ECO rounds, its sign-off configuration is that of commit 6705fd7
-and its views were written at commit 8712a7d. Sign-off ends SIGNOFF OPEN
-with 28 checks passed, so the block is not signed off. Only the ``goals``
-check is open, because the phase latency goal has no figure in sign-off (a
-``tool:`` row in ``signoff/pending``). Setup is met by 0.009 ns and hold by
-0.031 ns.
+the release run, p9, a full run from synthesis. Its layout is the flow of
+commit 08c6156 with one post-route ECO round (``ECO_ROUNDS=1``), its sign-off
+configuration is that of commit 26bab88 and its views were written at commit
+26bab88. Sign-off of run p9 ends with the verdict PASS, with 29 checks passed
+and five not applicable. Setup is met by 0.014 ns and hold by 0.023 ns.
 
 Views
 -----
 
 ``make views`` writes the views from the final database of the release run.
 Each view names its commit and run, and ``MANIFEST`` holds their checksums.
-The views of run p8 take their parasitics from its sign-off run, and their
-checks passed. Each timing model is within 1.2 ps of the whole block at 590
-port times, and each SDC gives the project's slack at all 307 ports to
-within 0.1 ps.
+The views of run p9 were built with the project's own extraction, and their
+checks passed. Each timing model is within 1.2 ps of the whole block at 592
+port times in run p9. The SDC check of run p9 has not been restated here, so
+no figure for it is given for this run.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +80,7 @@ Pins
 Every signal pin is a Metal2 rectangle of 0.42 x 1.0 um on a Metal2 track at
 the die edge, south pins at y = 0 and north pins at y = 1,305 um. The pixel
 stream enters at the west end of the north edge. The verdict stream,
-AXI4-Lite and ``irq`` sit at the east end of the south edge, and the clock,
+AXI4-Lite, ``irq`` and ``phase_summed`` sit at the east end of the south edge, and the clock,
 reset and test pins in its middle (Floorplan in the specification). The west
 and east edges carry no pins.
 
@@ -90,10 +88,9 @@ The table lists the pins west to east with the x of each run's first and last
 pin centre. Bits of a bus are in ascending order, and pins snap to the Metal2
 tracks, so single steps vary around the run's mean pitch (2.52 um at the
 ends, 5.04 um in the middle). The table is printed by ``flow/pin_table.tcl``
-from the final database of run p8 (``HMC_PIN_ODB=DATABASE openroad -exit
+from the final database of run p9 (``HMC_PIN_ODB=DATABASE openroad -exit
 -no_splash -no_init flow/pin_table.tcl``). The pins follow from
-``flow/pins.tcl`` and the die alone, and the placed database of run p6base
-gives the same table.
+``flow/pins.tcl`` and the die alone.
 
 .. list-table::
    :header-rows: 1
@@ -186,130 +183,136 @@ gives the same table.
      - ``m_ver_tdata[0:63]``
      - Metal2
      - 64
-     - 4739.04
-     - 4897.44
+     - 4736.16
+     - 4895.04
    * - south
      - ``m_ver_tlast``
      - Metal2
      - 1
-     - 4900.32
+     - 4897.44
      -
    * - south
      - ``m_ver_tready``
      - Metal2
      - 1
-     - 4902.72
+     - 4900.32
      -
    * - south
      - ``m_ver_tvalid``
      - Metal2
      - 1
-     - 4905.12
+     - 4902.72
      -
    * - south
      - ``s_axil_araddr[0:12]``
      - Metal2
      - 13
-     - 4907.52
-     - 4937.76
+     - 4905.12
+     - 4935.36
    * - south
      - ``s_axil_arready``
      - Metal2
      - 1
-     - 4940.64
+     - 4937.76
      -
    * - south
      - ``s_axil_arvalid``
      - Metal2
      - 1
-     - 4943.04
+     - 4940.64
      -
    * - south
      - ``s_axil_awaddr[0:12]``
      - Metal2
      - 13
-     - 4945.44
-     - 4975.68
+     - 4943.04
+     - 4973.28
    * - south
      - ``s_axil_awready``
      - Metal2
      - 1
-     - 4978.08
+     - 4975.68
      -
    * - south
      - ``s_axil_awvalid``
      - Metal2
      - 1
-     - 4980.96
+     - 4978.08
      -
    * - south
      - ``s_axil_bready``
      - Metal2
      - 1
-     - 4983.36
+     - 4980.96
      -
    * - south
      - ``s_axil_bresp[0:1]``
      - Metal2
      - 2
+     - 4983.36
      - 4985.76
-     - 4988.16
    * - south
      - ``s_axil_bvalid``
      - Metal2
      - 1
-     - 4991.04
+     - 4988.16
      -
    * - south
      - ``s_axil_rdata[0:31]``
      - Metal2
      - 32
-     - 4993.44
-     - 5071.68
+     - 4991.04
+     - 5068.80
    * - south
      - ``s_axil_rready``
      - Metal2
      - 1
-     - 5074.08
+     - 5071.68
      -
    * - south
      - ``s_axil_rresp[0:1]``
      - Metal2
      - 2
+     - 5074.08
      - 5076.48
-     - 5078.88
    * - south
      - ``s_axil_rvalid``
      - Metal2
      - 1
-     - 5081.76
+     - 5078.88
      -
    * - south
      - ``s_axil_wdata[0:31]``
      - Metal2
      - 32
-     - 5084.16
-     - 5162.40
+     - 5081.76
+     - 5159.52
    * - south
      - ``s_axil_wready``
      - Metal2
      - 1
-     - 5164.80
+     - 5162.40
      -
    * - south
      - ``s_axil_wstrb[0:3]``
      - Metal2
      - 4
-     - 5167.20
-     - 5174.88
+     - 5164.80
+     - 5172.48
    * - south
      - ``s_axil_wvalid``
+     - Metal2
+     - 1
+     - 5174.88
+     -
+   * - south
+     - ``irq``
      - Metal2
      - 1
      - 5177.28
      -
    * - south
-     - ``irq``
+     - ``phase_summed``
      - Metal2
      - 1
      - 5179.68
@@ -408,7 +411,7 @@ that mean by the least of our setup slack at the inputs and hold slack at the
 outputs, and earlier by the least of our hold slack at the inputs and setup
 slack at the outputs. The table gives both for each corner, for the ports of
 both clocks, as the script of ``make views-figures``
-(``flow/views/port_figures.tcl``) measures them on the views of run p8 with
+(``flow/views/port_figures.tcl``) measures them on the views of run p9 with
 their own SDC and SPEF (the port slacks below are the worst over the three
 corners).
 
@@ -421,20 +424,20 @@ corners).
      - chip registers early by at most (ns)
      - chip registers late by at most (ns)
    * - slow
-     - 2.208
-     - 2.193
-     - 0.419
-     - 0.344
+     - 2.192
+     - 2.114
+     - 0.315
+     - 0.380
    * - typical
-     - 1.420
-     - 1.417
-     - 0.241
-     - 0.204
+     - 1.409
+     - 1.370
+     - 0.184
+     - 0.227
    * - fast
-     - 0.988
-     - 0.988
-     - 0.132
-     - 0.118
+     - 0.979
+     - 0.957
+     - 0.100
+     - 0.133
 
 The block is timed with 0.25 ns of setup and 0.05 ns of hold uncertainty on
 every clock and 5% early and late derates on cells and nets.
@@ -458,8 +461,8 @@ AXI4-Lite ports.
 
 ``axil_phase`` has the budget of the pixel stream, from 0.0 to 3.3 ns after
 the mean arrival of ``clk``. The gate and its five copies in the clock
-tree sample it 0.5 to 0.7 ns ahead of that mean arrival at the slow corner
-in run p8, and the budget already leaves room for that insertion and for
+tree sampled it 0.5 to 0.7 ns ahead of that mean arrival at the slow corner
+in run p8. This figure has not been measured on run p9. The budget already leaves room for that insertion and for
 the wire from the pin to the gates. The gate's latch is open
 while ``clk`` is low, so ``axil_phase`` must be settled before each rising
 edge at the gate and must not change until after it.
@@ -515,7 +518,7 @@ edge. For an output, the chip may take the maximum before the next edge for
 its wire and its register's setup, and its register's hold must be met with
 the minimum. The numbers are those of the SDC of each mode and of the
 sign-off limits. The slack columns are the block's worst over the three
-corners.
+corners in run p9.
 
 .. list-table::
    :header-rows: 1
@@ -532,50 +535,57 @@ corners.
      - ``clk``, 8.333 ns
      - 0.0, 3.3
      - 0.0, 3.3
-     - 2.227
-     - 0.132
+     - 1.837
+     - 0.100
    * - ``m_ver_*``
      - func
      - ``clk``
      - 0.0, 3.8
      - 0.0, 3.8
-     - 1.022
-     - 0.118
+     - 1.359
+     - 0.133
    * - ``s_axil_*``, ``irq``
      - func
      - ``clk_axil``, 16.667 ns
      - 0.0, 8.3
      - 0.0, 8.3
-     - 1.273
-     - 0.166
+     - 1.218
+     - 0.157
    * - ``axil_phase``
      - func
      - ``clk``
      - 0.0, 3.3
      -
-     - 2.166
-     - 0.563
+     - 2.079
+     - 0.528
+   * - ``phase_summed``
+     - func
+     - ``clk``
+     -
+     - 0.0, 3.8
+     - 2.400
+     - 0.553
    * - ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``
      - func
      - ``clk``
      - 0.0, 3.3
      - 0.0, 3.3
-     - 3.190
-     - 0.198
+     - 3.431
+     - 0.202
    * - every data port, ``axil_phase`` included
      - shift
      - ``clk``, 40 ns
      - 0.0, 20.0
      - 0.0, 20.0
-     - 12.735
-     - 0.105
+     - 12.629
+     - 0.100
    * - ``rst_n``, ``axil_rst_n``
      - both
      - none
      - at most 4.0 ns (func) or 20.0 ns (shift) from the pin inside the
        block, no hold
      -
-     - 1.712
+     - 1.745
      -
 
 ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
@@ -591,7 +601,7 @@ Scan
 
 Every flop, the reset synchronizers included, is a scan flop. The flops are
 stitched by location into eight chains from ``scan_in[i]`` to
-``scan_out[i]``, about 1,649 flops each and balanced within ten flops (Test
+``scan_out[i]``, 1,649 or 1,650 flops each in run p9 and balanced within ten flops (Test
 in the specification). Each chain starts and ends on
 flops near the scan pins and ends in a buffer. No chain ends on a
 synchronizer's first stage. The SRAMs are outside the chains.
@@ -602,15 +612,15 @@ synchronizer's first stage. The SRAMs are outside the chains.
    * - chain
      - flops
    * - 0
-     - 1,650
+     - 1,649
    * - 1
      - 1,649
    * - 2
      - 1,649
    * - 3
-     - 1,649
+     - 1,650
    * - 4
-     - 1,648
+     - 1,649
    * - 5
      - 1,649
    * - 6
@@ -618,7 +628,7 @@ synchronizer's first stage. The SRAMs are outside the chains.
    * - 7
      - 1,650
    * - total
-     - 13,193
+     - 13,194
 
 Shift runs at 25 MHz (40 ns) on ``clk`` with ``scan_en`` = 1 and
 ``test_mode`` = 1. Every clock gate is then open through its test enable, so
@@ -670,7 +680,7 @@ Power and IR drop
 Sign-off measures power in ``func`` at the typical corner on the virus
 workload of the top-level bench, at 120 MHz, and the static drop of each
 rail at that power from the five taps above. The figures are those of run
-p8.
+p9.
 
 .. list-table::
    :header-rows: 1
@@ -678,15 +688,15 @@ p8.
    * - item
      - value
    * - power, virus workload
-     - 85.1 mW
+     - 85.9 mW
    * - mean current per rail
-     - 70.9 mA
+     - 71.6 mA
    * - static drop on ``VDD``
-     - 7.08 mV
+     - 7.21 mV
    * - static drop on ``VSS``
-     - 7.42 mV
+     - 7.86 mV
    * - worst drop against 1.2 V
-     - 0.62%, limit 1.6%
+     - 0.65%, limit 1.6%
 
 Drops of the levels add. A cell of the block sees the chip's drop from its
 supply to our taps plus our own drop from the taps to the cell, so our share
@@ -733,13 +743,13 @@ Not checked
   ran. Density rules were not checked, and the GDS has filler cells but no
   metal density fill.
 - The kit's antenna deck made strict, with a diode counted only where it
-  protects the gate (``make antenna-strict``), fails run p8's GDS with six
-  gates over the cumulative ratio of 200, the worst at 200.9. The sign-off
+  protects the gate (``make antenna-strict``), fails run p9's GDS with six
+  gates over the cumulative ratio of 200, the worst at 203.4. The sign-off
   deck passes them.
 - Current density is not judged by sign-off. Our own check (``make
   current-density``) compares the current of every grid segment from its IR
-  step with the technology LEF's DC limits and passed on run p8, at worst
-  85.2% of the limit on a ``VSS`` Metal1 rail beside tap 4. It reads the via
+  step with the technology LEF's DC limits and passed on run p9, at worst
+  82.8% of the limit on a ``VSS`` Metal1 rail beside tap 4. It reads the via
   limits as mA per cut, which implies about 8 to 11 mA/um2 on every cut
   layer. The chip's TopVia2 cuts at the taps are outside our check.
 - Sign-off times the block against its own budgets and does not judge

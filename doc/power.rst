@@ -1,10 +1,10 @@
 Height-map comparator power notes
 =================================
 
-The block draws 85.10 mW on the virus workload at 120 MHz, at the typical
-corner (1.2 V, 25 C), in run p8. Run p8 is the layout of the flow at commit
-efcbdc4 with its two post-route ECO rounds, judged by the sign-off
-configuration of commit 6705fd7. Every figure below comes from that run
+The block draws 85.87 mW on the virus workload at 120 MHz, at the typical
+corner (1.2 V, 25 C), in run p9. Run p9 is a full run from synthesis, with
+the layout of the flow at commit 08c6156 and one post-route ECO round
+(``ECO_ROUNDS=1``), judged by the sign-off configuration of commit 26bab88. Every figure below comes from that run
 unless it names another. Power is computed in
 mode ``func`` on the final netlist with its extracted parasitics, from the
 activity of the top-level testbench's virus run. Glitches are not counted,
@@ -38,7 +38,8 @@ run, so the average includes the reset, the sweep after it and every cycle
 without a beat. A beat is taken on 68% of the cycles.
 
 The SRAM accesses below are the enable duty cycles that sign-off recorded
-for run p8, times the 36,168 cycles.
+for run p8, times the 36,168 cycles. They have not been recounted for run
+p9, whose virus run also takes 36,168 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +93,9 @@ Power by group
 
 The split below is sign-off's own, from the figures ``clock_power_mw``,
 ``sequential_power_mw``, ``macro_power_mw`` and ``combinational_power_mw``
-of run p8's report. The instance counts come from the clock and register
-lists of its power check and its per-instance power table, which give the
-same split when summed. Filler cells draw no power and are not counted.
+of run p9's report. The instance counts of the clock tree and of the
+combinational group are those of run p8 and have not been recounted for run
+p9. The flip-flop count of run p9 comes from its clock check. Filler cells draw no power and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -103,26 +104,27 @@ same split when summed. Filler cells draw no power and are not counted.
      - instances
      - power (mW)
    * - clock tree (buffers and clock gates)
-     - 6,434
-     - 39.25
+     - 6,434 (run p8)
+     - 39.96
    * - flip-flops
-     - 13,193
-     - 33.33
+     - 13,194
+     - 33.18
    * - SRAMs
      - 11
      - 8.63
    * - combinational
-     - 106,244
-     - 3.90
+     - 106,244 (run p8)
+     - 4.11
    * - total
      -
-     - 85.10
+     - 85.87
 
-Internal power is 68.51 mW, switching power 16.56 mW and leakage 0.030 mW,
-and leakage is included in each group above. The total agrees with the
-85.1 mW that the IR solver reports for both rails. The clock tree and the
-clock pins of the flip-flops take most of the power, and the three
-accumulator banks take 7.87 mW of the 8.63 mW in SRAMs.
+In run p9 internal power is 69.18 mW, switching power 16.66 mW and leakage
+0.030 mW, and leakage is included in each group above. The total agrees with
+the 85.9 mW that the IR solver reports for both rails. The clock tree and the
+clock pins of the flip-flops take most of the power. In run p8 the three
+accumulator banks took 7.87 mW of the 8.63 mW in SRAMs, and this share has
+not been recomputed for run p9.
 
 Taps
 ----
@@ -160,7 +162,7 @@ Static drop
 
 The requirement is 24 mV (2% of 1.2 V) at 1.25 times the virus power. The
 static drop scales with current, so sign-off applies 19.2 mV (1.6%) at the
-virus power. Its ``ir`` check passed both rails in run p8.
+virus power. Its ``ir`` check passed both rails in run p9.
 
 .. list-table::
    :header-rows: 1
@@ -170,39 +172,31 @@ virus power. Its ``ir`` check passed both rails in run p8.
      - at 1.25 times
      - against 24 mV
    * - ``VDD``
-     - 7.08 mV (0.59%)
-     - 8.85 mV
+     - 7.21 mV (0.60%)
+     - 9.01 mV
      - met
    * - ``VSS``
-     - 7.42 mV (0.62%)
-     - 9.27 mV
+     - 7.86 mV (0.65%)
+     - 9.82 mV
      - met
 
-Both worst points lie in the merge region, 40 to 70 um west of the middle
-between taps 2 and 3 and south of the tap row, where the path to the
-nearest tap is longest. The merge region holds no SRAM, so no Metal5 strap
-carries current east-west there, and only the Metal1 rails do. Each point
-sits among the padding stages in front of clock branch buffers.
+In run p9 both worst points lie near x = 3,075 to 3,097 um, about 450 um
+east of tap 2 and 440 um west of tap 3, where the path to the nearest tap
+is longest. Each sits on a cell of the clock tree, as reported by the
+``ir`` check of run p9:
 
-- ``VDD``: 1.192918 V at (3063.3, 154.5) um, 67 um west of the middle
-  between taps 2 and 3 and 498 um south of the tap row, on the clock buffer
-  ``clkbuf_3_1__f_clk_leaf_63_7``. Here 18 ``sg13g2_buf_8`` padding stages
-  (``clk_feed_pad_1_*`` and ``clk_feed_pad_2_*``) stand in front of two
-  ``sg13g2_buf_16`` branch buffers, and these 20 cells draw 0.26 mW in a
-  patch of about 50 x 25 um. The 100 x 100 um square around the point
-  draws 0.55 mW, 4.2 times the mean density of the core (13.0 mW/mm2), and
-  the clock tree takes 0.39 mW of it.
-- ``VSS``: 7.42 mV at (3089.7, 484.1) um, 40 um west of the middle between
-  taps 2 and 3 and 168 um south of the tap row, on the padding stage
-  ``clk_feed_pad_1_81_cell``. It is one of 24 ``sg13g2_buf_8`` stages in
-  front of the branch buffers ``clk_branch_83_cell`` to
-  ``clk_branch_85_cell`` (``sg13g2_buf_16``), beside registers of the
-  solver. The 100 x 100 um square around the point draws 0.67 mW, 5.1 times
-  the mean density, and the clock tree takes 0.50 mW of it.
+- ``VDD``: 7.21 mV at (3074.84, 812.25) um, 160 um north of the tap row, on
+  the clock buffer ``clkbuf_3_5__f_clk_leaf_12_6``.
+- ``VSS``: 7.86 mV at (3096.72, 204.51) um, 448 um south of the tap row, on
+  the branch buffer ``clk_branch_85_cell``.
+
+In run p8 both worst points lay in the merge region among the padding
+stages in front of clock branch buffers. The local power density around the
+points of run p9 has not been computed.
 
 On run p6base the worst points lay in the east region instead. The drop
-maps of run p8 are drawn by ``make ir-maps`` from sign-off's voltage files,
-with the taps marked.
+maps below are those of run p8, drawn by ``make ir-maps`` from sign-off's
+voltage files with the taps marked. Maps of run p9 have not been drawn yet.
 
 .. image:: ../runs/ir_vdd_p8.png
 
@@ -238,17 +232,18 @@ judged by sign-off's ``ir`` check alone, at that database's virus power of
 
 They are not part of the grid, because the drop sits far inside its limit
 and the straps would take about a tenth of the Metal5 tracks in those
-regions. Run p8 is built on the grid without them.
+regions. Run p9 is built on the grid without them.
 
 Not covered
 -----------
 
 - Current density is not judged by sign-off. Its IR step writes the current
-  of every grid segment of each rail (largest segment current in run p8
-  11.9 mA on ``VDD`` and 8.55 mA on ``VSS``, both on TopMetal1 at tap 0),
+  of every grid segment of each rail (largest segment current in run p9
+  12.2 mA on ``VDD`` and 8.72 mA on ``VSS``, whose locations have not been
+  restated for run p9),
   and our own check (``make current-density``) compares them with the
-  technology LEF's DC limits. On run p8 it passed, with the worst segment
-  at 85.2% of its limit on a ``VSS`` Metal1 rail at (4709.590, 635.040) um,
+  technology LEF's DC limits. On run p9 it passed, with the worst segment
+  at 82.8% of its limit on a ``VSS`` Metal1 rail at (4709.590, 650.160) um,
   beside tap 4. The check reads the via limits as mA per cut, since the
   sign-off command's documentation (``signoff help closing``, section
   Power) gives the LEF's units as mA per um or per cut. Per cut, the limits
