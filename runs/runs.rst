@@ -223,6 +223,17 @@ timing comes from the kit's slow Liberty views.
      - 0
      - 0 after the ECO's routing
      - 1.928 mm2 of cells, 53.2%
+   * - p9
+     - 856a49e
+     - full run with the output ``phase_summed``; the ECO of 08c6156, one
+       round with the wire-stage buffer; release 1.3
+     - GDS
+     - +0.014 in sign-off
+     - 0 in sign-off
+     - met in sign-off (+0.023 at the fast corner)
+     - 0
+     - 0 after the ECO's routing
+     - 1.934 mm2 of cells, 53.3%
 
 The CI run of a clean checkout of 65a011a (``make ci``, 24 min 18
 s) reproduced h2's placement exactly (-0.829 ns, TNS -67.4 ns, 289
@@ -236,7 +247,8 @@ Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
 on it; picture ``routed_p4.png``), ``third_pass.rst`` (the complete
 sign-off of p4, the wire RC fit and p5), ``fourth_pass.rst`` (rel, the
 release run; picture ``routed_rel.png``, drop maps ``ir_vdd_rel.png`` and
-``ir_vss_rel.png``), ``sixth_pass.rst`` (p8, the release run; pictures ``routed_p8.png``, ``ir_vdd_p8.png`` and ``ir_vss_p8.png``), ``fifth_pass.rst`` (p7, p7-open and p7eco; pictures
+``ir_vss_rel.png``), ``seventh_pass.rst`` (p9, the release run; pictures ``routed_p9.png``,
+``ir_vdd_p9.png`` and ``ir_vss_p9.png``), ``sixth_pass.rst`` (p8; pictures ``routed_p8.png``, ``ir_vdd_p8.png`` and ``ir_vss_p8.png``), ``fifth_pass.rst`` (p7, p7-open and p7eco; pictures
 ``clock_tree_p7.png`` and ``routed_p7.png``, drop maps ``ir_vdd_p7eco.png``
 and ``ir_vss_p7eco.png``). Pictures
 of p3: ``routed_p3.png``, ``congestion_p3.png``. Picture: ``placed_h1.png`` (h1, made
