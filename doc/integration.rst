@@ -462,9 +462,9 @@ AXI4-Lite ports.
 ``axil_phase`` has the budget of the pixel stream, from 0.0 to 3.3 ns after
 the mean arrival of ``clk``. The gate and its five copies in the clock
 tree sampled it 0.5 to 0.7 ns ahead of that mean arrival at the slow corner
-in run p8. This figure has not been measured on run p9. The budget already leaves room for that insertion and for
-the wire from the pin to the gates. The gate's latch is open
-while ``clk`` is low, so ``axil_phase`` must be settled before each rising
+in run p8. This figure has not been measured on run p9. The budget already
+leaves room for that insertion and for the wire from the pin to the gates.
+The gate's latch is open while ``clk`` is low, so ``axil_phase`` must be settled before each rising
 edge at the gate and must not change until after it.
 
 No reset reaches the gate. ``axil_phase`` must toggle from power-up on and
