@@ -85,6 +85,7 @@ module hmc #(
   logic [11:0]           ratio2_cfg;
   logic [15:0]           vscale_cfg;
   logic                  solver_busy;
+  logic                  close_taken;
   logic                  sweep_busy;
   logic                  beat_valid;
   logic [3:0]            beat_frame;
@@ -118,6 +119,7 @@ module hmc #(
     .run(run),
     .sweep_busy(sweep_busy),
     .solver_busy(solver_busy),
+    .close_taken(close_taken),
     .ratio1_cfg(ratio1_cfg),
     .ratio2_cfg(ratio2_cfg),
     .vscale_cfg(vscale_cfg),
@@ -310,6 +312,7 @@ module hmc #(
     .pads_field_done(pads_field_done),
     .pads_dropped(pads_dropped),
     .solver_busy(solver_busy),
+    .close_taken(close_taken),
     .sweep_busy(sweep_busy),
     .ref_free(ref_free),
     .field_done(field_done),

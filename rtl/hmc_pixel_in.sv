@@ -18,6 +18,7 @@ module hmc_pixel_in
   input  logic                run,
   input  logic                sweep_busy,
   input  logic                solver_busy,
+  input  logic                close_taken,
   input  logic [11:0]         ratio1_cfg,
   input  logic [11:0]         ratio2_cfg,
   input  logic [15:0]         vscale_cfg,
@@ -107,6 +108,7 @@ module hmc_pixel_in
   logic [11:0] field_ratio1;
   logic [11:0] field_ratio2;
   logic [15:0] field_vscale;
+  logic [2:0]  closes_open;   // field closes made and not yet taken by the solver
 
   // POSITION FLAGS
   logic        tile_open;     // in step, past the tile's first beat
@@ -220,9 +222,29 @@ module hmc_pixel_in
   assign next_frame10_end = !discarding_next && (beat_good ? !tile_start && at_10_510 : at_10_511);
   assign next_frame11_start = !discarding_next && (beat_good ? !tile_start && at_10_511 : at_11_0);
   assign port_accept = s_pix_tvalid && s_pix_tready;
-  assign interlock = solver_busy
+  assign interlock = (solver_busy || closes_open != '0)
                      && (next_frame10_end && port_accept && !s_pix_tuser[0] && s_pix_tlast
                          || next_frame11_start && !port_accept);
+
+  // CLOSE ROOM
+  // A close is counted from its token's entry until the solver takes it, and
+  // one beat can close two fields. The port is held unless the solver's queue
+  // can take the held token, the beat now at the port and one more beat.
+  logic       entry_close;
+  logic       held_close_next;
+  logic       open_last_next;
+  logic [1:0] port_closes;
+  logic [3:0] closes_bound;
+  logic       close_room;
+
+  assign entry_close = entry_valid && entry_last;
+  assign held_close_next = late_valid && late_last && (held_valid || early_valid);
+  assign open_last_next = !discarding_next && (frame_next != 4'd0 || beat_next != 9'd0)
+                          && (tile_start ? header_last : tile_last);
+  assign port_closes = !port_accept ? 2'd0
+                       : 2'(open_last_next) + 2'(s_pix_tuser[0] && s_pix_tuser[31] && s_pix_tlast);
+  assign closes_bound = 4'(closes_open) + 4'(entry_close) + 4'(held_close_next) + 4'(port_closes) + 4'd2;
+  assign close_room = closes_bound <= 4'(CLOSE_QUEUE);
 
   // FRAMING
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,7 +265,7 @@ module hmc_pixel_in
       at_10_511 <= 1'b0;
       at_11_0 <= 1'b0;
     end else begin
-      s_pix_tready <= run && !sweep_busy && !interlock;
+      s_pix_tready <= run && !sweep_busy && !interlock && close_room;
       discarding <= discarding_next;
       frame_count <= frame_next;
       beat_count <= beat_next;
@@ -285,6 +307,17 @@ module hmc_pixel_in
       end
     end
   end
+
+  // OPEN CLOSES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closes_open <= '0;
+    end else begin
+      closes_open <= closes_open + 3'(entry_close) - 3'(close_taken);
+    end
+  end
+
+  close_bound: assert property (@(posedge clk) disable iff (!rst_n) closes_open <= 3'(CLOSE_QUEUE));
 
   // FRAME 11 CONTEXT
   // Loaded by a beat that continues the tile at frame 11, beat 0, where

@@ -10,6 +10,7 @@ package hmc_pkg;
 
   // PIPELINE
   localparam int LANE_LATENCY = 13;  // beat_valid to phase_valid, frame 11 beats
+  localparam int CLOSE_QUEUE = 4;    // field closes waiting for the solver
 
   // REGISTER MAP
   localparam logic [31:0] ID_VALUE = 32'h484D_4301;

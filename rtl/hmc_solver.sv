@@ -12,6 +12,7 @@ module hmc_solver (
   input  logic        pads_field_done,
   input  logic        pads_dropped,
   output logic        solver_busy,
+  output logic        close_taken,
   output logic        sweep_busy,
   output logic        ref_free,
   output logic        field_done,
@@ -45,7 +46,7 @@ module hmc_solver (
   localparam int PADS = hmc_pkg::PADS;
   localparam int ACC = 136;              // accumulator, exact for every sum of products
   localparam int PRODUCT = 100;          // 66 x 34 signed product
-  localparam int QUEUE = 4;              // field closes waiting for the solver
+  localparam int QUEUE = hmc_pkg::CLOSE_QUEUE;
   localparam int VERDICTS = 8;           // verdict queue entries
   localparam int REGION_STEPS = 72;
 
@@ -120,6 +121,7 @@ module hmc_solver (
 
   assign close_push = tile_end && tile_end_last;
   assign job_start = state == IDLE && job_ready;
+  assign close_taken = job_start;
   assign close_next = close_count + 3'(close_push) - 3'(job_start);
   assign regions_next = regions_count + 3'(moments_field_done) - 3'(job_start);
   assign dropped_next = dropped_count + 3'(pads_field_done) - 3'(job_start);

@@ -16,6 +16,7 @@ module hmc_solver_tb;
   logic        pads_field_done = 1'b0;
   logic        pads_dropped = 1'b0;
   logic        solver_busy;
+  logic        close_taken;
   logic        sweep_busy;
   logic        ref_free;
   logic        field_done;
