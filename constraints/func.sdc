@@ -89,3 +89,50 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 
 # An asynchronous input has no hold relation to the clock.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
+
+# RESET ASSERTION
+# The timer leaves clear arcs out unless told to. They are timed here, so that
+# a register cleared by one synchronized reset is timed into every endpoint
+# that the same reset does not hold, the other clock's registers above all.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Registers whose reset pins hang on a synchronizer's second stage, through
+# the bypass mux and the buffer tree.
+proc held_registers {sync} {
+  set registers {}
+  set front [get_pins -of_objects $sync -filter "direction == output"]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach driver $front {
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net eq ""} continue
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $load lib_pin_name] eq "RESET_B"} {
+          lappend registers $cell
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]
+                  || [string match sg13g2_mux2* [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set front $next
+  }
+  return $registers
+}
+
+foreach domain {core axil} {
+  set sync [get_cells -hierarchical *u_${domain}_reset_sync*stage2*]
+  if {[llength $sync] != 1} {
+    error "found [llength $sync] second stages in u_${domain}_reset_sync"
+  }
+  set held [held_registers $sync]
+  if {[llength $held] < 1} {
+    error "found no register reset by u_${domain}_reset_sync"
+  }
+
+  # A register that the same reset clears ignores its D input until a clock
+  # edge after the release, so its paths from cleared registers are false.
+  # Recovery and removal at the reset pins stay timed.
+  set_false_path -from $sync -through [get_pins -of_objects $held -filter "direction == output"] -to $held
+}

@@ -37,6 +37,10 @@ set_output_delay {*}$test_clock -max 20.0 $functional_outputs
 set_output_delay {*}$test_clock -min 0.0 $functional_outputs
 
 # RESETS
+# Clear arcs are timed, so the bound below also covers each register that a
+# reset pin clears, up to the next register or port.
+set ::sta_preset_clear_arcs_enabled 1
+
 # The tester holds both resets steady while it shifts. With the synchronizers
 # bypassed the pins drive the register resets directly. The input delay only
 # marks the ports as clocked, and the bound is the set_max_delay below.
