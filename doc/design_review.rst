@@ -140,9 +140,9 @@ measured from the ports, and it added the output ``phase_summed``.
        reset and gets OKAY; the post-reset sweep reaches address 511 about
        490 cycles later and writes zero, so the pad is silently disabled.
        Ascending writes stay behind the sweep and pass.
-     - reference-bank accesses wait until the sweep has finished (the
-       interface specification, Resets); register accesses are served from
-       the first cycle.
+     - reference-bank accesses wait until the sweep has finished
+       (Height-map comparator interface, Resets). A register access offered
+       when ``rst_n`` rises is taken within four ``clk_axil`` edges.
      - run ``reset_core`` (entry 511 written in the first cycle after the
        reset, then used in the next field's verdicts)
    * - R15
@@ -161,8 +161,11 @@ measured from the ports, and it added the output ``phase_summed``.
        by a second close one to three cycles later, and random extra closes.
        Both failed on the earlier RTL (one pulse for two or three closes).
        Run ``close_pair`` (two pairs of closes a beat apart) failed on the
-       earlier RTL at verdict 47 and passes now. The units count up to seven pending closes, but the solver queues only
-       four, so a longer burst of aborted last tiles is still lost there.
+       earlier RTL at verdict 47 and passes now. The units count up to
+       seven pending closes and the solver queues four. The input holds
+       ``s_pix_tready`` low while the solver's queue is full or could not take
+       the closes still to come, so no close is lost (runs ``close_burst`` and
+       ``queued_closes``).
    * - R16
      - medium
      - The phase latency limit of 18 cycles could not be measured from the

@@ -222,12 +222,16 @@ two states: in step with the stream, or discarding.
      - outcome
    * - first-beat flag on frame 0, beat 0 (expected)
      - header read, tile starts
+   * - no first-beat flag on frame 0, beat 0 (in step, where a tile must
+       start)
+     - framing error; the beat is dropped and the input discards beats until
+       the next first-beat flag
    * - first-beat flag on any other beat
      - framing error; the tile in progress is aborted and this beat starts a
        new tile
    * - ``s_pix_tlast`` high before beat 511, or low on beat 511
-     - framing error; the tile in progress is aborted and the input discards
-       beats until the next first-beat flag
+     - framing error; the beat is dropped, the tile in progress is aborted
+       and the input discards beats until the next first-beat flag
    * - region 48 to 63 in a header
      - framing error; the tile is discarded without closing a field, and the
        input discards beats until the next first-beat flag
@@ -239,20 +243,40 @@ two states: in step with the stream, or discarding.
 After a reset the input is discarding. An aborted tile adds nothing to any
 sum. If its header had the last-tile flag, its field still closes, and every
 verdict of that field carries the incomplete flag. A framing error anywhere in
-a field sets that flag for the field. Each framing error adds one to
-``FRAME_ERRORS`` and sets ``IRQ_STATUS.FRAME_ERROR``.
+a field sets that flag for the field. An error between two fields, after a
+field's last tile (a missing first-beat flag, or a header with a region of 48
+to 63), counts in the next field to close. A discarded header takes no shadow
+copies. Each framing error adds one to ``FRAME_ERRORS`` and sets
+``IRQ_STATUS.FRAME_ERROR``.
 
 ``s_pix_tready``
 ~~~~~~~~~~~~~~~~
 
-``s_pix_tready`` is low while the core reset is asserted, during the sweep that
-follows it (512 cycles), while ``CTRL.RUN`` is 0, and when a tile is about to
-start frame 11 while the solver still holds the sum banks of the previous
-field. In the last case it falls before frame 11, beat 0 and rises when the
-solver has read its last pad record, so no sum is overwritten. With the
-verdict stream ready this never happens, because the solver finishes within
-one tile. Verdict back-pressure stalls the solver and so, through this
-interlock, the input.
+``s_pix_tready`` is low in these cases:
+
+* while the core reset is asserted, and during the sweep that follows it
+  (512 cycles)
+* while ``CTRL.RUN`` is 0
+* when a tile is about to start frame 11 while the solver still holds the sum
+  banks of an earlier field, or while a field close is still waiting for the
+  solver (queued, or on its way to the queue)
+* while the solver's queue of field closes could not take every close that
+  the beats already accepted and the next beat may still make
+
+At frame 11 the ready signal falls before beat 0 and rises when the solver
+has read the last pad record of the last field closed before this tile, so
+no sum is overwritten. A field that closes with the solver idle, as every
+field of a well-formed stream does, is solved within one tile, and with the
+verdict stream ready the next field does not wait. A field whose last tile is
+aborted by a framing error can close while the solver still works on an
+earlier one, and the next field then waits at frame 11 even with the stream
+ready. Verdict back-pressure stalls the solver and, through this interlock,
+the input.
+
+With the queue stall no field close is lost or overwritten, and the closed
+fields are solved in order (Height-map comparator specification, Solver
+schedule). Only a run of aborted last tiles can fill the queue, and a
+well-formed stream never stalls for it.
 
 Verdict stream
 --------------
@@ -260,8 +284,10 @@ Verdict stream
 At each field close the solver emits one verdict for every reference entry
 whose enable bit is set, in ascending record order. ``m_ver_tlast`` marks the
 last verdict of the field. A field with no enabled entry emits nothing. With
-``m_ver_tready`` high, the last verdict leaves within 6,000 cycles of the
-field's last accepted beat.
+``m_ver_tready`` high, the last verdict of a field that closes with the solver
+idle leaves within 6,000 cycles of the field's last accepted beat, while a
+field that closes during an earlier field's solve first waits for the solves
+ahead of it (about 4,500 cycles each).
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +325,8 @@ cycle after the edge at which the sums take the beat's heights, and the pulses
 follow the order in which the beats were accepted. Beats of pixels off the bare
 board enter too, with zero heights. Every frame-11 beat that the input takes
 into a tile gives exactly one pulse, also in a tile that a framing error aborts
-later, and beats that the input discards give none. Nothing else raises the
-output.
+later. Beats that the input drops or discards give none. Nothing else raises
+the output.
 
 A beat's phase latency is the number of ``clk`` edges from the edge that
 accepts its frame-11 beat at ``s_pix`` to the edge at which the sums take it,
@@ -315,6 +341,7 @@ Addresses are byte addresses on ``s_axil_awaddr`` and ``s_axil_araddr``;
 bits ``[1:0]`` are ignored. Addresses ``0x0000`` to ``0x0FFF`` hold the
 registers and ``0x1000`` to ``0x1FFF`` the reference bank window. Unlisted
 register addresses read as zero and ignore writes, with an OKAY response.
+Bits that the table does not list read as zero and ignore writes.
 Register writes honour ``s_axil_wstrb`` byte by byte. Every register is in the
 core domain and is cleared by the core reset.
 
@@ -372,6 +399,33 @@ core domain and is cleared by the core reset.
      - RO
      - ``[15:0]`` framing errors, saturating
 
+A field's solve fits the planes and then reads every pad record with its
+reference entry (the pad phase), which gives the verdicts. The ``STATUS`` bits
+are set as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - set
+   * - ``REF_FREE``
+     - from the end of a field's pad phase to the next field close. After a
+       core reset it is 0 until the end of the first field's pad phase.
+   * - ``SOLVER_BUSY``
+     - from the start of a field's solve until the solver has read the
+       field's last pad record, a few cycles before its pad phase ends
+   * - ``SWEEP_BUSY``
+     - during the post-reset sweep
+   * - ``DISCARDING``
+     - while the input discards beats (Framing and resynchronization)
+
+A queued field close does not set ``SOLVER_BUSY``, and neither do the last
+verdicts of a field while they wait on the stream. When a later field's close
+is already queued, ``REF_FREE`` rises at the end of the earlier field's pad
+phase and stays set through the queued field's solve, so a host write made
+then can race that field. Such a field's last tile was aborted, and its
+verdicts carry the incomplete flag.
+
 ``IRQ_STATUS`` bits are set by events: ``FIELD_DONE`` when the last verdict
 of a field is accepted (or when a field with no enabled entry has been
 solved), ``REF_FREE`` when ``STATUS.REF_FREE`` rises, ``DROPPED`` when the pad
@@ -404,7 +458,7 @@ Entry ``i`` (0 to 511) is a 64-bit word at ``0x1000 + 8 * i`` (low half) and
    * - ``[30:0]``
      - ``vmin``, unsigned
    * - ``[31]``
-     - zero
+     - unused, stored and read back as written but not compared
    * - ``[62:32]``
      - ``vmax``, unsigned
    * - ``[63]``
@@ -433,13 +487,13 @@ never reads a half-written entry: it sees the old entry or the new one.
    * - either reset
      - staging emptied
 
-Reference accesses and the solver share the bank's one port. The solver has
-priority; a host access waits while the solver reads records (the pad phase)
-and during the post-reset sweep, and is served in the first free cycle. An
-entry written before the solver reads it is used in this field's verdict;
-after it, in the next field's. To reprogram entries for the next field
-without racing the solver, the host writes while ``STATUS.REF_FREE`` is
-set: from the end of a field's pad phase to the next field close.
+Reference accesses and the solver share the bank's one port, and the solver
+has priority. A host access waits for the whole pad phase and for the
+post-reset sweep, and is served in the first cycle after it. Every verdict of
+a field therefore uses the bank as it stood when the pad phase began. An entry
+written before then is used in this field's verdicts, and one written later in
+the next field's. To reprogram entries for the next field without racing the
+solver, the host writes while ``STATUS.REF_FREE`` is set (Register map).
 
 Access order
 ~~~~~~~~~~~~
@@ -471,14 +525,17 @@ synchronizers are bypassed and the pins drive the registers' resets directly.
        waits and completes after the reset. The AXI4-Lite slave and ``irq``'s
        register keep running.
    * - after ``rst_n`` ends
-     - registers are accessible in the first cycle; the sweep writes zero to
-       every pad record and reference entry (512 cycles), while reference
-       accesses wait and ``s_pix_tready`` stays low; then ``s_pix_tready``
-       waits for ``CTRL.RUN``; the input is discarding.
+     - an access offered when the pin rises is taken within four
+       ``clk_axil`` edges (two synchronizer stages, then the registered ready
+       signals). The sweep writes zero to every pad record and reference
+       entry (512 cycles), while reference accesses wait and ``s_pix_tready``
+       stays low. Then ``s_pix_tready`` waits for ``CTRL.RUN``, and the input
+       is discarding.
    * - ``axil_rst_n`` alone
      - clears the AXI4-Lite channel registers and ``irq``; all ready signals
        low; an access that the core has already taken completes in the core
        without a response; the reference staging register is emptied. The
        core keeps processing.
    * - after ``axil_rst_n`` ends
-     - the slave accepts accesses from the first ``clk_axil`` edge.
+     - an access offered when the pin rises is taken within four
+       ``clk_axil`` edges, as after ``rst_n``.

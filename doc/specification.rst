@@ -445,8 +445,10 @@ Bank ownership: ``solver_busy`` is high from the solver's start to its last
 pad-bank access. While it is high the solver drives the moment and pad banks;
 otherwise ``hmc_moments`` and ``hmc_pad_tracker`` do. The solver also drives
 the pad banks during the sweep (``sweep_busy``). ``hmc_pixel_in`` holds
-``s_pix_tready`` low at frame 11, beat 0 while ``solver_busy`` is high, so
-the owners never overlap.
+``s_pix_tready`` low before frame 11, beat 0 while ``solver_busy`` is high or
+a field close is queued for the solver or still on its way to the queue. It
+releases the stream when the solver has read the last pad record of the last
+field closed before the tile, so the owners never overlap.
 
 Reference bank host port (``hmc_regs`` to ``hmc_solver``): ``ref_req``,
 ``ref_write``, ``ref_addr[8:0]``, ``ref_wdata[63:0]``; ``ref_ack`` (one-cycle
@@ -571,13 +573,15 @@ The pad phase emits one verdict per enabled entry. A verdict is held until
 the next enabled entry or the end of the field, which decides its
 ``m_ver_tlast``. Records are issued only while the eight-entry verdict queue
 has room for every record in flight, so when the verdict stream stalls, the
-solver stalls with it. ``STATUS.REF_FREE`` is set from the last record read
-to the next field close.
+solver stalls with it. The pad phase ends when the last record has read its
+reference entry, and ``STATUS.REF_FREE`` rises then (Height-map comparator
+interface, Register map).
 
 A field whose last tile is aborted can close while the solver still works on
 the field before it. The solver queues up to four field closes with their
 ``VSCALE`` copy, incomplete and dropped flags and region flags, and solves them
-in order.
+in order. The input stalls before a close could overflow the queue
+(Height-map comparator interface, ``s_pix_tready``).
 
 After every core reset the solver sweeps all 512 addresses, writing zero to
 P0, P1 and the reference bank in 512 cycles. Stale sums left by a reset in
