@@ -13,7 +13,6 @@ export SDC_FILE = $(HMC_ROOT)/constraints/func.sdc
 # The flow reads SDC_FILE only up to the tree; later hooks read these.
 export HMC_FUNC_SDC = $(HMC_ROOT)/constraints/func.sdc
 export HMC_SHIFT_SDC = $(HMC_ROOT)/constraints/shift.sdc
-export PLATFORM_TCL = $(HMC_FLOW)/clear_arcs.tcl
 
 # LIBRARIES
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -33,8 +33,7 @@ define flow_stage
 	fi
 endef
 
-FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/flow/layer_rc.tcl \
-  $(FLOW_ROOT)/flow/clear_arcs.tcl
+FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/flow/layer_rc.tcl
 
 .PHONY: synth floorplan place cts grt route eco final check-floorplan check-floorplan-bad early placed-netlist
 
