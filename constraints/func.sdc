@@ -121,7 +121,14 @@ proc held_registers {sync} {
   return $registers
 }
 
-foreach domain {core axil} {
+# Scan replacement swaps every flop and drops the old ones from these
+# exceptions, so synthesis leaves them out (HMC_BEFORE_SCAN) and the flow
+# reads this file again once the scan flops stand.
+set reset_domains {core axil}
+if {[info exists ::env(HMC_BEFORE_SCAN)]} {
+  set reset_domains {}
+}
+foreach domain $reset_domains {
   set sync [get_cells -hierarchical *u_${domain}_reset_sync*stage2*]
   if {[llength $sync] != 1} {
     error "found [llength $sync] second stages in u_${domain}_reset_sync"

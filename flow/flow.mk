@@ -45,7 +45,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_SETTINGS) $(FLOW_ROOT)/constraint
   check_mode.tcl repair_place.tcl)
 
 synth:
-	$(call flow_stage,synth,$(FLOW_RESULTS)/1_synth.odb,$(SYNTH_INPUTS),LANES=$(LANES),$(ORFS) clean_synth synth)
+	$(call flow_stage,synth,$(FLOW_RESULTS)/1_synth.odb,$(SYNTH_INPUTS),LANES=$(LANES),HMC_BEFORE_SCAN=1 $(ORFS) clean_synth synth)
 
 floorplan: synth
 	$(call flow_stage,floorplan,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOORPLAN_INPUTS),,$(ORFS) do-floorplan)

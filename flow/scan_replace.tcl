@@ -1,14 +1,10 @@
-# RESET EXCEPTIONS
-# The false paths through registers that a synchronized reset clears name
-# flops that scan_replace swaps, and a swapped flop drops out of them, which
-# leaves an empty exception in the written SDC. They are taken down here and
-# set again on the scan flops with the constraints read once more.
-unset_path_exceptions -from [get_cells -hierarchical *_reset_sync*stage2*]
-
 # SCAN FLOPS
 # Swap every flop for its scan twin before the grid is built, since
 # scan_replace stops on IHP once the power grid exists.
 scan_replace
+
+# The reset exceptions of the constraints name flops, which synthesis's copy
+# leaves out, so they are set here on the scan flops.
 source $::env(HMC_FUNC_SDC)
 
 set plain {}
