@@ -66,7 +66,7 @@
       "+test=refrace",
       "+test=shadow",
       "+test=padcross",
-      "+test=close_pair"
+      "+test=close_pair,queued_closes,close_burst"
     ]
   },
   "spec": "doc/specification.rst",

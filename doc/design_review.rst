@@ -164,8 +164,8 @@ measured from the ports, and it added the output ``phase_summed``.
        earlier RTL at verdict 47 and passes now. The units count up to
        seven pending closes and the solver queues four. The input holds
        ``s_pix_tready`` low while the solver's queue is full or could not take
-       the closes still to come, so no close is lost (runs ``close_burst`` and
-       ``queued_closes``).
+       the closes still to come, so no close is lost (cases ``close_burst`` and
+       ``queued_closes``, which the ``close_pair`` run plays after its own).
    * - R16
      - medium
      - The phase latency limit of 18 cycles could not be measured from the

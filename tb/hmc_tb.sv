@@ -220,6 +220,7 @@ module hmc_tb;
     // Tile positions and field ends
     position = 0;
     last_tile = 1'b0;
+    field_count = 0;
     for (int index = 0; index < stream_beats; index++) begin
       if (stream_words[index][72]) begin
         position = 0;
@@ -258,7 +259,7 @@ module hmc_tb;
       open = !discarding && (frame != 0 || beat != 0);
     end
 
-    cycle_limit = 4 * stream_beats + (field_count + 4) * (STALL_CYCLES + LATENCY_LIMIT) + 1000 * op_count;
+    cycle_limit = cycle + 4 * stream_beats + (field_count + 4) * (STALL_CYCLES + LATENCY_LIMIT) + 1000 * op_count;
     $display("case %s: %0d beats, %0d fields, %0d host operations, %0d verdicts", test, stream_beats, field_count,
              op_count, verdict_count);
     if (have_alternatives) $display("case %s: alternative verdicts given", test);
@@ -849,10 +850,49 @@ module hmc_tb;
     end
   endtask
 
+  // NEXT CASE
+  // A run may name several cases, separated by commas. Each starts from both resets, as the first one does,
+  // with the bench's counts cleared while the stream and the sink are closed.
+  int case_start = 0;
+
+  task automatic next_case();
+    monitoring = 1'b0;
+    stream_open = 1'b0;
+    sink_open = 1'b0;
+    draining = 1'b0;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    repeat (RESET_CYCLES) axil_cycle();
+
+    beats_accepted = 0;
+    first_beat_cycle = -1;
+    last_beat_cycle = 0;
+    field_ends.delete();
+    sink_ready = 1'b0;
+    stall_left = 0;
+    stall_armed = 1'b1;
+    verdicts_received = 0;
+    verdicts_skipped = 0;
+    worst_latency = 0;
+    unmatched_fields = 0;
+    skip_cut_field = 1'b0;
+    run_shadow = 1'b0;
+    run_stamp = cycle;
+    irq_enable_shadow = 4'h0;
+    irq_stamp = cycle;
+    interlock_cycles = 0;
+    phase_worst = -1;
+    phase_best = -1;
+    phase_beats = 0;
+    ops_done = 0;
+    last_progress = 0;
+    idle_cycles = 0;
+    immediate_access = 1'b0;
+    case_start = cycle;
+  endtask
+
   // SEQUENCE
-  initial begin
-    if (!$value$plusargs("test=%s", test)) fail("no +test=<case>");
-    void'($value$plusargs("seed=%d", seed));
+  task automatic play_case();
     steady = test == "virus";
     long_stalls = test == "backpressure";
     stream_random = xorshift(32'h2545F491 ^ seed);
@@ -879,7 +919,8 @@ module hmc_tb;
     repeat (DRAIN_CYCLES) @(negedge clk);
 
     $display("%s: %0d beats, %0d verdicts (%0d more cut off by a core reset), %0d host operations in %0d cycles", test,
-             beats_accepted, verdicts_received - verdicts_skipped, verdicts_skipped, ops_done, cycle);
+             beats_accepted, verdicts_received - verdicts_skipped, verdicts_skipped, ops_done,
+             cycle - case_start);
     $display("FIGURE cycles %0d", cycle);
     $display("phase latency: worst %0d, best %0d over %0d beats", phase_worst, phase_best, phase_beats);
     if (phase_accepted.size() != 0)
@@ -902,6 +943,27 @@ module hmc_tb;
         fail($sformatf("last verdict %0d cycles after the field's last beat, limit %0d", worst_latency, LATENCY_LIMIT));
       if (phase_beats == 0) fail("phase latency not measured: no frame-11 beat reached the moment sums");
       $display("FIGURE phase_latency_cycles %0d", phase_worst);
+    end
+  endtask
+
+  initial begin
+    string list;
+    string cases [$];
+    int from;
+
+    if (!$value$plusargs("test=%s", list)) fail("no +test=<case>");
+    void'($value$plusargs("seed=%d", seed));
+    from = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list.getc(index) == ",") begin
+        cases.push_back(list.substr(from, index - 1));
+        from = index + 1;
+      end
+
+    foreach (cases[number]) begin
+      if (number > 0) next_case();
+      test = cases[number];
+      play_case();
     end
     if (!failed) $display("BENCH PASS");
     $finish;

@@ -803,6 +803,77 @@ def case_close_pair():
     return case
 
 
+def case_queued_closes():
+    board = Board(1212)
+    case = Case("queued_closes", board)
+    case.ratio1 = case.ratio2 = 0x400
+    case.vscale = 0x1000
+    standard_regions(board, (18, 19, 20, 21))
+    pads_first = board.scatter(2000, 2016, [2, 4, 7, 9, 12, 15],
+                               ["good", "high", "good", "low", "good", "good"])
+    pads_last = board.scatter(2048, 2016, [0, 1, 5, 8, 11, 14],
+                              ["good", "good", "low", "good", "high", "good"])
+    absent = [(record, 20000, 60000) for record in (3, 6, 10, 13)]
+    everything = pads_first + pads_last
+    case.setup(0, everything, absent=absent)
+
+    def only(own):
+        outcome = {pad.record: "below" for pad in everything}
+        outcome.update(expect(own, absent=[record for record, _, _ in absent]))
+        return outcome
+
+    # Each round: a clean field, then headers with the last-tile flag that abort one another
+    # while its solve runs, then a clean field whose frame 11 must wait for every queued
+    # close. The second round queues three closes instead of two.
+    spots = [(2000, 2048, 20), (2048, 2048, 21)]
+    for aborted in (2, 3):
+        case.add(case.tile(2000, 2016, 18, True))
+        case.field(only(pads_first))
+        for number in range(aborted):
+            case.add(case.tile(*spots[number % 2], True)[:2])
+            case.field(only(()))
+        case.add(case.tile(2048, 2016, 19, True))
+        case.field(only(pads_last))
+    case.sink_ready(0, case.at - 1)
+    case.finals(records=(0,))
+    return case
+
+
+def case_close_burst():
+    board = Board(1313)
+    case = Case("close_burst", board)
+    standard_regions(board, (36, 37, 38))
+    pads = board.scatter(2400, 1200, list(range(8)),
+                         ["good", "low", "good", "high", "good", "good", "none", "good"])
+    board.scatter(2448, 1200, [20, 21, 22, 23])     # second tile's pads, entries disabled
+    case.setup(0, pads)
+
+    def only(own):
+        outcome = {pad.record: "below" for pad in pads}
+        outcome.update(expect(own))
+        return outcome
+
+    # Five fields of one aborted tile each close within a few beats of a clean field, so six
+    # closes wait before its solve starts. A header without the last-tile flag aborts the
+    # fifth and opens a clean two-tile field. In the second round VSCALE changes after the
+    # first clean field's header, so its copy differs from that of the aborted fields.
+    for vscale in (None, 0x0D00):
+        start = case.add(case.tile(2400, 1200, 36, True))
+        case.field(only(pads))
+        if vscale:
+            case.write(start + 1000, hm.ADDR_VSCALE, vscale)
+            case.read(start + 1000, hm.ADDR_VSCALE)
+        for length in (1, 3, 1, 2, 2):
+            case.add(case.tile(2400, 1232, 38, True)[:length])
+            case.field(only(()))
+        case.add(case.tile(2400, 1200, 36, False))
+        case.add(case.tile(2448, 1200, 37, True))
+        case.field(only(pads))
+    case.sink_ready(0, case.at - 1)
+    case.finals(records=(0,))
+    return case
+
+
 def case_refrace():
     board = Board(808)
     case = Case("refrace", board)
@@ -1044,6 +1115,8 @@ CASES = {
     "shadow": case_shadow,
     "padcross": case_padcross,
     "close_pair": case_close_pair,
+    "queued_closes": case_queued_closes,
+    "close_burst": case_close_burst,
 }
 
 
