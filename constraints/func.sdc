@@ -129,7 +129,7 @@ if {[info exists ::env(HMC_BEFORE_SCAN)]} {
   set reset_domains {}
 }
 foreach domain $reset_domains {
-  set sync [get_cells -hierarchical *u_${domain}_reset_sync*stage2*]
+  set sync [get_cells -hierarchical -filter "ref_name =~ sg13g2_*dfrbp*" *u_${domain}_reset_sync*stage2*]
   if {[llength $sync] != 1} {
     error "found [llength $sync] second stages in u_${domain}_reset_sync"
   }
