@@ -131,9 +131,13 @@ measured from the ports, and it added the output ``phase_summed``.
      - both resets are asserted as well as released through their
        synchronizers, so every flop of a domain clears at one clock edge and
        each crossing stays a timed path; both clocks run through both resets.
-     - runs ``reset_core`` and ``reset_axil``; recovery and removal timed in
-       sign-off. A zero-delay simulation cannot show the race itself, so the
-       fix is structural.
+     - runs ``reset_core`` and ``reset_axil``. Sign-off's slack check times
+       recovery and removal at every reset pin and, with clear arcs switched
+       on in the constraints of both modes, every path from a synchronizer
+       through the registers it clears into the other clock's registers, the
+       SRAMs and the ports, at both corners. Only paths into registers that
+       the same reset holds are false. A zero-delay simulation cannot show the
+       race itself, so the fix is structural.
    * - R14
      - medium
      - The host writes reference entry 511 in the first cycle after a core

@@ -605,7 +605,9 @@ Each reset passes through a two-stage synchronizer on its own clock, for
 assertion as well as release. A reset that fell asynchronously would clear a
 domain's flops at slightly different times while the other domain keeps
 sampling them, so a request could be seen with a half-cleared address. With
-both edges synchronous every crossing stays a timed path. Both clocks run
+both edges synchronous every crossing stays a timed path. The SDC switches on
+the timer's clear arcs for this, so the clear that a synchronized reset makes
+is timed into the other domain, the SRAMs and the ports. Both clocks run
 through both resets, so the synchronizers always see an edge. In
 ``test_mode`` the synchronizer is bypassed. The outcome of each reset alone is
 in the interface note.
