@@ -64,7 +64,10 @@ unset -nocomplain ::env(HMC_SCAN_FREE)
 set ::clock_tree_built 1
 switch $mode {
   func { source $::env(HMC_FUNC_SDC) }
-  shift { source $::env(HMC_SHIFT_SDC) }
+  shift {
+    source $::env(HMC_SHIFT_SDC)
+    source $::env(HMC_ROOT)/constraints/shift_reset_outputs.sdc
+  }
   default {
     puts "ERROR eco: no mode $mode"
     exit 1

@@ -65,6 +65,7 @@ GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_SETTINGS) \
   $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl grt_report.tcl report_stage.tcl)
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_SETTINGS)
 ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_SETTINGS) $(FLOW_ROOT)/constraints/shift.sdc \
+  $(FLOW_ROOT)/constraints/shift_reset_outputs.sdc \
   $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_corner.tcl eco_extract.tcl eco_time.tcl eco_repair.tcl \
     eco_clock.tcl eco_electrical.tcl eco_route.tcl unique_names.tcl)
 FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_SETTINGS) $(FLOW_ROOT)/flow/unique_names.tcl

@@ -16,7 +16,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/shift_reset_outputs.sdc"]
 
 # POWER FEEDS
 # Five bumps a rail on the TopMetal1 straps across the middle of the die.
