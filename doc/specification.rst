@@ -612,6 +612,20 @@ through both resets, so the synchronizers always see an edge. In
 ``test_mode`` the synchronizer is bypassed. The outcome of each reset alone is
 in the interface note.
 
+The SDC declares false, in ``func``, the paths from a synchronizer's second
+stage through a register that its reset clears into another register that
+the same reset clears. Such a path starts at the edge where the second stage
+falls. The capturing register's reset pin falls before the next edge, because
+recovery is timed at every reset pin from that stage, and it rises only after
+that edge, because the second stage stays low for at least one cycle and
+removal is timed too. The register ignores D at that edge. At any later edge
+the cleared value has settled, since the tree arrives within a cycle and the
+path from the cleared register is timed within a cycle from its own clock.
+Paths into registers of the other reset, the SRAMs, the clock gates and the
+ports are timed. In ``shift`` the reset pins drive the trees directly and are
+bounded by ``set_max_delay``: 20 ns to every register, and 40 ns to the
+outputs, of which their own output budget takes 20.
+
 Floorplan
 ---------
 
