@@ -71,6 +71,7 @@ layout-checks:
 	$(MAKE) check-clock check-clock-selftest
 	$(MAKE) ir-maps ir-maps-selftest SIGNOFF_OUT=build/signoff/full
 	$(MAKE) current-density current-density-selftest CURRENT_SIGNOFF_OUT=build/signoff/full
+	$(MAKE) reset-paths RESET_SIGNOFF_OUT=build/signoff/full
 	$(MAKE) scan-sim scan-sim-selftest
 	$(MAKE) xprop xprop-selftest
 

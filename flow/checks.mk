@@ -1,5 +1,5 @@
 .PHONY: check-clock check-clock-selftest antenna-strict antenna-strict-selftest \
-  current-density current-density-selftest
+  current-density current-density-selftest reset-paths
 
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_OPENROAD = openroad -no_splash -exit -threads $(FLOW_THREADS)
@@ -14,6 +14,9 @@ define check_logged
 	@mkdir -p $(dir $(2))
 	@$(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 endef
+
+CHECK_FAST_LIBS = $(shell printf 'show:\n\t@echo $$(FAST_LIB_FILES)\n' | \
+  MAKEFLAGS= MAKELEVEL= $(MAKE) -s --no-print-directory -f $(FLOW_ROOT)/flow/config.mk -f - PLATFORM_DIR=$(CHECK_PLATFORM) show)
 
 # A check exits 1 when the layout breaks a rule, with a line FAIL RULE: for
 # it, and 2 when it cannot run, which proves nothing. A selftest passes only
@@ -76,3 +79,17 @@ current-density:
 # tests/current/excerpt.py.
 current-density-selftest:
 	$(call check_refused,current-density-selftest,python3 $(CURRENT_DENSITY) $(FLOW_ROOT)/tests/current/p7eco_vdd.shapes VDD=$(FLOW_ROOT)/tests/current/p7eco_vdd.current.csv,$(FLOW_WORK)/checks/current_density_selftest.log,current_density)
+
+# RESET PATHS
+# The worst slack of the paths from each reset synchronizer through the
+# registers it clears, by capturing clock, at the slow and fast corners with
+# sign-off's parasitics. Sign-off's slack check judges them with every other
+# path; this names their own figures.
+RESET_SIGNOFF_OUT ?= build/signoff/full
+RESET_PATHS = HMC_CHECK_DB=$(FLOW_RESULTS)/6_final.odb HMC_FUNC_SDC=$(CHECK_SDC) \
+  HMC_SPEF=$(RESET_SIGNOFF_OUT)/parasitics/$(2).spef HMC_CORNER=$(1) HMC_LIBS="$(3)" \
+  $(CHECK_OPENROAD) $(FLOW_ROOT)/flow/reset_paths.tcl
+
+reset-paths:
+	$(call check_logged,$(call RESET_PATHS,slow,slow_1p08V_125C,$(CHECK_SLOW_LIBS)),$(FLOW_WORK)/checks/reset_paths_slow.log)
+	$(call check_logged,$(call RESET_PATHS,fast,fast_1p32V_m40C,$(CHECK_FAST_LIBS)),$(FLOW_WORK)/checks/reset_paths_fast.log)
