@@ -101,6 +101,11 @@ switch $::env(HMC_ECO_STEP) {
     }
   }
   hold {
+    # Delay cells are left out. On p10 a dlygate4sd3 that mended 0.09 ns of
+    # hold at the fast corner took 1.1 ns at the slow one, on an SRAM input
+    # whose setup through a reset clear arc this session cannot see.
+    set_dont_use [get_lib_cells */sg13g2_dlygate*]
+
     # The margin is smaller than the flow's, since only the nets changed
     # here are estimated.
     repair_timing -hold -hold_margin 0.02 -verbose

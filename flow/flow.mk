@@ -90,7 +90,7 @@ route: grt
 # setup repair's aim inside the period, and ECO_ELECTRICAL = 1 mends slew
 # and capacitance pins at their drivers first (eco_electrical.tcl).
 FLOW_ECO ?= 1
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 ECO_MINUTES ?= 0
 ECO_SIZE_ONLY ?= 1
 ECO_SETUP_MARGIN ?= 0.03
