@@ -234,20 +234,44 @@ timing comes from the kit's slow Liberty views.
      - 0
      - 0 after the ECO's routing
      - 1.934 mm2 of cells, 53.3%
+   * - p10
+     - 0e6e9a0
+     - full run with the clear arcs timed (28f2804); the ECO of 8d0da76,
+       whose one round was not kept
+     - GDS
+     - -0.183 in sign-off (22 endpoints)
+     - -1.169 in sign-off
+     - -0.092 in sign-off (1 endpoint)
+     - 0 (Metal2 41.4%, Metal3 32.5%)
+     - 0 after detailed routing
+     - 1.938 mm2 of cells, 53.4%
+   * - p10b
+     - 0e6e9a0
+     - p10's routing and the ECO of 388438b, one round with buffers only
+       for hold; release 1.4
+     - GDS
+     - +0.020 in sign-off
+     - 0 in sign-off
+     - met in sign-off (+0.006 at the fast corner)
+     - 0
+     - 0 after the ECO's routing
+     - 1.938 mm2 of cells, 53.4%
 
 The CI run of a clean checkout of 65a011a (``make ci``, 24 min 18
 s) reproduced h2's placement exactly (-0.829 ns, TNS -67.4 ns, 289
 endpoints), passed the floorplan check at 49.2% and refused both bad
 fixtures.
 
-Records: ``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
+Records: ``eighth_pass.rst`` (p10 and p10b, the release run; picture
+``routed_p10b.png``, drop maps ``ir_vdd_p10b.png`` and ``ir_vss_p10b.png``),
+``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
 ``placement_repair.rst`` (f1, f5, h1 and h2), ``timing_driven_placement.rst``
 (p3), ``first_full_pass.rst`` (p2 and p3 to GDS and sign-off),
 ``second_pass.rst`` (p4 to GDS and sign-off, and the post-route ECO tried
 on it; picture ``routed_p4.png``), ``third_pass.rst`` (the complete
 sign-off of p4, the wire RC fit and p5), ``fourth_pass.rst`` (rel, the
 release run; picture ``routed_rel.png``, drop maps ``ir_vdd_rel.png`` and
-``ir_vss_rel.png``), ``seventh_pass.rst`` (p9, the release run; pictures ``routed_p9.png``,
+``ir_vss_rel.png``), ``seventh_pass.rst`` (p9, release 1.3; pictures ``routed_p9.png``,
 ``ir_vdd_p9.png`` and ``ir_vss_p9.png``), ``sixth_pass.rst`` (p8; pictures ``routed_p8.png``, ``ir_vdd_p8.png`` and ``ir_vss_p8.png``), ``fifth_pass.rst`` (p7, p7-open and p7eco; pictures
 ``clock_tree_p7.png`` and ``routed_p7.png``, drop maps ``ir_vdd_p7eco.png``
 and ``ir_vss_p7eco.png``). Pictures
