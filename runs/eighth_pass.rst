@@ -1,5 +1,5 @@
-Eighth pass (p10)
-=================
+Eighth pass (p10 and p10b)
+==========================
 
 Run p10 is a full run from synthesis, ``make final`` on a clean clone of
 28f2804, after two RTL repairs and the timing of reset assertion across the
