@@ -1,13 +1,14 @@
-# ELECTRICAL REPAIR AT THE DRIVER
+# ELECTRICAL REPAIR
 # Sourced by eco_repair.tcl in the setup session, with one corner loaded.
 # repair_design buffers nets by their placement, and on p7 its buffers routed
 # far longer than estimated. Here each pin over its slew or capacitance limit
 # is mended at its driver: the driver takes the next drive strength of its
 # family, which keeps the net and its extracted wire. Where the driver is a
-# macro or has no larger size, one buffer goes beside the pin: at a macro
-# output it takes over the whole net, at an input it drives that pin and the
-# antenna diodes beside it. Slew is repaired to 90% of the limit, since
-# rerouting a resized cell's nets moves the figures by a few percent.
+# macro or has no larger size, or where the wire alone makes the slew, one
+# buffer goes beside the pin: at a macro output it takes over the whole net,
+# at an input it drives that pin and the antenna diodes beside it. Slew is
+# repaired to 90% of the limit, since rerouting a resized cell's nets moves
+# the figures by a few percent.
 
 set ::eco_slew_target 0.9
 set ::eco_buffer_near 20.0
@@ -45,6 +46,14 @@ proc eco_electrical_violators {} {
 proc eco_pin_slew {pin} {
   set pin [get_pins $pin]
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# The slew that the wire adds at a load, taking the load's slew as the root
+# sum of squares of the driver's and the wire's own.
+proc eco_wire_slew {pin driver} {
+  set at_pin [eco_pin_slew $pin]
+  set at_driver [eco_pin_slew [get_full_name $driver]]
+  return [expr {sqrt(max(0.0, $at_pin * $at_pin - $at_driver * $at_driver))}]
 }
 
 proc eco_driver {pin} {
@@ -160,12 +169,46 @@ proc eco_electrical {} {
     foreach pin $work {
       lassign [dict get $tracked $pin] kind limit
       lassign [eco_driver $pin] net driver
+      set inst [get_cells -of_objects $driver]
+
+      # On p10 two SRAM inputs under a macro, behind 0.35 pF of wire that
+      # runs round it, read 0.60 ns against 0.595 with about 0.28 ns at the
+      # driver. A buf_16 there gave 0.07 ns at the driver, but the rerouted
+      # net extracted 0.83 ns at the pin, against 0.50 estimated from the
+      # placement, which ignores the way round the macro. A pin whose wire
+      # makes more of its slew than the driver gets its own buffer instead.
+      set driver_slew [eco_pin_slew [get_full_name $driver]]
+      set wire_bound [expr {$kind eq "slew" && [eco_wire_slew $pin $driver] > $driver_slew}]
+      if {$wire_bound && ![dict exists $::eco_buffered $pin]} {
+        # The net is routed anew once its pins change. On p10c the other SRAM
+        # input of such a net went from 0.53 to 0.72 ns, so every macro input
+        # on it whose slew is mostly wire is buffered as well.
+        set isolate [list $pin]
+        foreach other [get_pins -of_objects $net -filter "direction == input"] {
+          set other [get_full_name $other]
+          if {$other eq $pin || [dict exists $::eco_buffered $other]} continue
+          set master [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $other]]] getMaster]
+          if {[$master isBlock] && [eco_wire_slew $other $driver] > $driver_slew} {
+            lappend isolate $other
+          }
+        }
+        foreach load $isolate {
+          puts [format "FLW eco electrical: %s (%s): wire slew %.3f, driver %.3f, buffer beside it (%s %s)" \
+            $load $kind [eco_wire_slew $load $driver] $driver_slew [get_full_name $inst] [get_property $inst ref_name]]
+        }
+        foreach load $isolate {
+          eco_buffer $load $kind $net $driver
+          dict set ::eco_buffered $load 1
+          incr mended
+        }
+        continue
+      }
+
       # Pins on one net are mended once a pass, at their common driver.
       if {[get_full_name $driver] in $drivers} continue
       lappend drivers [get_full_name $driver]
-      set inst [get_cells -of_objects $driver]
       set larger [eco_larger_cell $inst]
-      if {$larger ne ""} {
+      if {$larger ne "" && !$wire_bound} {
         puts "FLW eco electrical: $pin ($kind): [get_full_name $inst] [get_property $inst ref_name] -> $larger"
         replace_cell [get_full_name $inst] $larger
         incr resized
