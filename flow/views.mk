@@ -24,6 +24,9 @@ VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 # CORNERS
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift
+# Each mode's constraints as sign-off reads them
+VIEWS_SDC_func = constraints/func.sdc
+VIEWS_SDC_shift = constraints/shift.sdc constraints/shift_reset_outputs.sdc
 VIEWS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_SRAMS = $(shell printf 'show:\n\t@echo $$(HMC_SRAMS)\n' | \
   MAKEFLAGS= MAKELEVEL= $(MAKE) -s --no-print-directory -f $(FLOW_ROOT)/flow/config.mk -f - show)
@@ -108,10 +111,10 @@ endif
 # Each mode's SDC at each corner, then a fresh session that reads it alone
 # and must find the project's slack at every port.
 define views_sdc_rule
-$(VIEWS_OUT)/hmc_$(1)_%.sdc: $(VIEWS_OUT)/hmc_%.spef $(FLOW_ROOT)/constraints/$(1).sdc \
+$(VIEWS_OUT)/hmc_$(1)_%.sdc: $(VIEWS_OUT)/hmc_%.spef $(addprefix $(FLOW_ROOT)/,$(VIEWS_SDC_$(1))) \
     $(VIEWS_SCRIPTS)/sdc.tcl $(VIEWS_SCRIPTS)/sdc_check.tcl $(VIEWS_SCRIPTS)/load.tcl
 	$$(call views_session,sdc_$(1)_$$*,$$(call views_corner,$$*) VIEWS_MODE=$(1) \
-	  VIEWS_MODE_SDC=constraints/$(1).sdc VIEWS_OUT_FILE=$$@.part VIEWS_PORTS_FILE=$(VIEWS_WORK)/ports_$(1)_$$*.txt \
+	  VIEWS_MODE_SDC="$(VIEWS_SDC_$(1))" VIEWS_OUT_FILE=$$@.part VIEWS_PORTS_FILE=$(VIEWS_WORK)/ports_$(1)_$$*.txt \
 	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/sdc.tcl)
 	$$(call views_session,sdc_check_$(1)_$$*,$$(call views_corner,$$*) VIEWS_OUT_FILE=$$@.part \
 	  VIEWS_PORTS_FILE=$(VIEWS_WORK)/ports_$(1)_$$*.txt $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/sdc_check.tcl)

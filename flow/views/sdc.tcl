@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] load.tcl]
 # CONSTRAINTS AS SIGN-OFF READS THEM
 set ::clock_tree_built 1
 cd $::env(HMC_ROOT)
-source $::env(VIEWS_MODE_SDC)
+foreach file $::env(VIEWS_MODE_SDC) {
+  source $file
+}
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 # A load set after an arrival was asked for reaches the timer only once the
@@ -51,6 +53,7 @@ close $input
 
 set resolved {}
 set references 0
+set output_shift [dict create]
 foreach line $lines {
   if {![regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
           $line -> command direction value middle pin tail]} {
@@ -78,9 +81,47 @@ foreach line $lines {
     set number [expr {$side eq "max" ? ceil($number * 1e4 - 1e-6) / 1e4 : floor($number * 1e4 + 1e-6) / 1e4}]
     set options [regsub -all { -(max|min)\M} $middle ""]
     lappend resolved [format "%s %.4f %s -%s %s" $command $number $options $side $tail]
+    if {$direction eq "output" && $side eq "max" && [regexp {^\[get_ports \{([^\}]*)\}\]$} $tail -> port]} {
+      dict set output_shift $port [expr {$value - $number}]
+    }
   }
 }
 puts "$references budgets resolved against their reference pins"
+
+# PATH DELAYS TO OUTPUTS
+# A bound that ignores clock latency still counts an output budget from its
+# reference pin's arrival, and the number above counts it from the clk port.
+# Each output of such a bound therefore gets a bound of its own, lowered by
+# the arrival that its budget lost.
+set commands {}
+set command ""
+foreach line $resolved {
+  if {$command ne ""} { set line " [string trim $line]" }
+  if {[string index $line end] eq "\\"} {
+    append command [string trimright [string range $line 0 end-1]]
+    continue
+  }
+  lappend commands "$command$line"
+  set command ""
+}
+set resolved {}
+set bounds 0
+foreach command $commands {
+  if {![regexp {^set_max_delay -ignore_clock_latency\s+-from (\[list (?:\s*\[get_ports \{[^\}]*\}\])+\]|\[get_ports \{[^\}]*\}\])\s+-to \[list (.*)\]\s+(\S+)$} \
+          $command -> from targets bound] || ![string is double -strict $bound]} {
+    if {[regexp {^set_max_delay -ignore_clock_latency.*-to } $command]} { error "unparsed bound: $command" }
+    lappend resolved $command
+    continue
+  }
+  foreach port [regexp -all -inline {\[get_ports \{[^\}]*\}\]} $targets] {
+    regexp {\{([^\}]*)\}} $port -> name
+    set shift [expr {[dict exists $output_shift $name] ? [dict get $output_shift $name] : 0.0}]
+    set lowered [expr {floor(($bound - $shift) * 1e4 + 1e-6) / 1e4}]
+    lappend resolved [format "set_max_delay -ignore_clock_latency -from %s -to %s %.4f" $from $port $lowered]
+    incr bounds
+  }
+}
+puts "$bounds output bounds lowered by their budgets' reference arrivals"
 
 set output [open $::env(VIEWS_OUT_FILE) w]
 puts $output "# $::env(VIEWS_STAMP)"
