@@ -172,11 +172,12 @@ views-selftest: views-check
 
 # FIGURES FOR THE INTEGRATION NOTES
 # Mean insertion, chip skew and port slack at each corner, from the views'
-# own SDC and SPEF; printed as FIGURE lines into views_figures.txt.
+# own SDC and SPEF; printed as FIGURE lines into views_figures.txt, which
+# stays out of the views folder, since every view there must carry a stamp.
 views-figures: $(VIEWS_OUT)/MANIFEST
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(corner)) VIEWS_OUT=$(VIEWS_OUT) \
 	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/port_figures.tcl > $(VIEWS_WORK)/figures_$(corner).log 2>&1 || \
 	  { tail -20 $(VIEWS_WORK)/figures_$(corner).log; exit 1; };)
-	grep -h '^FIGURE' $(addprefix $(VIEWS_WORK)/figures_,$(addsuffix .log,$(VIEWS_CORNERS))) > $(VIEWS_OUT)/views_figures.txt
-	test $$(grep -c ' none$$' $(VIEWS_OUT)/views_figures.txt) = 0 || grep ' none$$' $(VIEWS_OUT)/views_figures.txt
-	cat $(VIEWS_OUT)/views_figures.txt
+	grep -h '^FIGURE' $(addprefix $(VIEWS_WORK)/figures_,$(addsuffix .log,$(VIEWS_CORNERS))) > $(VIEWS_WORK)/views_figures.txt
+	test $$(grep -c ' none$$' $(VIEWS_WORK)/views_figures.txt) = 0 || grep ' none$$' $(VIEWS_WORK)/views_figures.txt
+	cat $(VIEWS_WORK)/views_figures.txt
