@@ -256,13 +256,36 @@ timing comes from the kit's slow Liberty views.
      - 0
      - 0 after the ECO's routing
      - 1.938 mm2 of cells, 53.4%
+   * - p10c
+     - 0e6e9a0
+     - p10's routing and an ECO round that buffers the wire-bound failing
+       SRAM pins only; not released
+     - ECO round
+     - +0.020 extracted
+     - 0 extracted
+     - met extracted (+0.006)
+     - 0
+     - not routed to GDS
+     - not recorded
+   * - p11
+     - 0e6e9a0
+     - full run from synthesis on 04e9e1e, whose ECO buffers every SRAM pin
+       whose slew is made by its wire; routing equal to p10's; release 1.5
+     - GDS
+     - +0.019 in sign-off
+     - 0 in sign-off
+     - met in sign-off (+0.006 at the fast corner)
+     - 0
+     - 0 after the ECO's routing
+     - 1.938 mm2 of cells, 53.4%
 
-The CI run of a clean checkout of 65a011a (``make ci``, 24 min 18
-s) reproduced h2's placement exactly (-0.829 ns, TNS -67.4 ns, 289
-endpoints), passed the floorplan check at 49.2% and refused both bad
-fixtures.
+The CI run of a clean checkout of 04e9e1e (``.ci/run`` with an empty
+``HOME``, 43 min 18 s) passed, with the placed database at -0.549 ns and
+the floorplan check at 50.5%.
 
-Records: ``eighth_pass.rst`` (p10 and p10b, the release run; picture
+Records: ``ninth_pass.rst`` (p10c and p11, the release run; picture
+``routed_p11.png``, drop maps ``ir_vdd_p11.png`` and ``ir_vss_p11.png``),
+``eighth_pass.rst`` (p10 and p10b, release 1.4; picture
 ``routed_p10b.png``, drop maps ``ir_vdd_p10b.png`` and ``ir_vss_p10b.png``),
 ``first_placement.rst`` (v2, abc45, booth45 and the repair trial),
 ``placement_repair.rst`` (f1, f5, h1 and h2), ``timing_driven_placement.rst``
