@@ -69,9 +69,14 @@ puts "FIGURE chip_skew_late_${corner}_ns [format %.3f $late]"
 puts "FIGURE reset_max_delay_slack_${corner}_ns [worst max -from [get_ports {rst_n axil_rst_n}]]"
 
 # SHIFT
+# The reset pins have bounds of their own, which also reach the outputs
+# through the registers they clear, so they are reported apart.
 read_sdc $views/hmc_shift_$corner.sdc
-set data [lsearch -all -inline -not [lmap port [all_inputs] {expr {[get_name $port] in {clk} ? "" : $port}}] {}]
-set setup [lsearch -all -inline -not [list [worst max -from $data] [worst max -to [all_outputs]]] none]
-set hold [lsearch -all -inline -not [list [worst min -from $data] [worst min -to [all_outputs]]] none]
+set data [lsearch -all -inline -not [lmap port [all_inputs] {expr {[get_name $port] in {clk rst_n axil_rst_n} ? "" : $port}}] {}]
+set registers [all_registers -clock_pins]
+set setup [lsearch -all -inline -not [list [worst max -from $data] [worst max -from $registers -to [all_outputs]]] none]
+set hold [lsearch -all -inline -not [list [worst min -from $data] [worst min -from $registers -to [all_outputs]]] none]
 puts "FIGURE port_setup_shift_${corner}_ns [tcl::mathfunc::min {*}$setup]"
 puts "FIGURE port_hold_shift_${corner}_ns [tcl::mathfunc::min {*}$hold]"
+puts "FIGURE reset_max_delay_slack_shift_${corner}_ns [worst max -from [get_ports {rst_n axil_rst_n}]]"
+puts "FIGURE reset_outputs_slack_shift_${corner}_ns [worst max -from [get_ports {rst_n axil_rst_n}] -to [all_outputs]]"
