@@ -8,21 +8,28 @@ inside the block, and eight scan chains. These notes give what the chip
 needs to place, power, clock, constrain and test the block. The design is
 described in the *Height-map comparator specification* and the ports and
 registers in the *Height-map comparator interface*. Figures are those of
-the release run, p9, a full run from synthesis. Its layout is the flow of
-commit 08c6156 with one post-route ECO round (``ECO_ROUNDS=1``), its sign-off
-configuration is that of commit 26bab88 and its views were written at commit
-26bab88. Sign-off of run p9 ends with the verdict PASS, with 29 checks passed
-and five not applicable. Setup is met by 0.014 ns and hold by 0.023 ns.
+the release run, p11, a full run from synthesis to GDS. Its layout is the
+flow of commit 04e9e1e with one post-route ECO round (``ECO_ROUNDS=1``), its
+sign-off configuration is that of commit eceebd0 and its views were written
+at commit bf63a4e. Sign-off of run p11 ends with the verdict PASS, with 29
+checks passed and five not applicable. Setup is met by 0.019 ns at the slow
+corner and hold by 0.006 ns at the fast corner.
 
 Views
 -----
 
 ``make views`` writes the views from the final database of the release run.
 Each view names its commit and run, and ``MANIFEST`` holds their checksums.
-The views of run p9 were built with the project's own extraction, and their
-checks passed. Each timing model is within 1.2 ps of the whole block at 592
-port times in run p9. The SDC check of run p9 has not been restated here, so
-no figure for it is given for this run.
+The views of run p11 were built with the project's own extraction, and their
+checks passed. The shift SDC of each corner is written from
+``constraints/shift.sdc`` and ``constraints/shift_reset_outputs.sdc``, as
+sign-off reads its shift mode. In run p11 the SDC check finds all
+308 ports at the project's slacks, within 0.1 ps, in both modes at every
+corner. Each timing model agrees with the whole block at 592 port times
+within the check's limit (20 ps or 5% of the block's figure, whichever is
+more). The worst differences in run p11 are 84.5 ps at the slow corner,
+57.4 ps at the typical and 32.3 ps at the fast, on the early output times of
+``s_pix_tready`` and ``phase_summed``.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +95,7 @@ The table lists the pins west to east with the x of each run's first and last
 pin centre. Bits of a bus are in ascending order, and pins snap to the Metal2
 tracks, so single steps vary around the run's mean pitch (2.52 um at the
 ends, 5.04 um in the middle). The table is printed by ``flow/pin_table.tcl``
-from the final database of run p9 (``HMC_PIN_ODB=DATABASE openroad -exit
+from the final database of run p11 (``HMC_PIN_ODB=DATABASE openroad -exit
 -no_splash -no_init flow/pin_table.tcl``). The pins follow from
 ``flow/pins.tcl`` and the die alone.
 
@@ -411,9 +418,9 @@ that mean by the least of our setup slack at the inputs and hold slack at the
 outputs, and earlier by the least of our hold slack at the inputs and setup
 slack at the outputs. The table gives both for each corner, for the ports of
 both clocks, as the script of ``make views-figures``
-(``flow/views/port_figures.tcl``) measures them on the views of run p9 with
-their own SDC and SPEF (the port slacks below are the worst over the three
-corners).
+(``flow/views/port_figures.tcl``) measures them on the views of run p11
+with their own SDC and SPEF (the port slacks below are the worst over the
+three corners).
 
 .. list-table::
    :header-rows: 1
@@ -424,20 +431,20 @@ corners).
      - chip registers early by at most (ns)
      - chip registers late by at most (ns)
    * - slow
-     - 2.192
-     - 2.114
-     - 0.315
-     - 0.380
+     - 2.134
+     - 2.111
+     - 0.193
+     - 0.349
    * - typical
-     - 1.409
+     - 1.373
      - 1.370
-     - 0.184
-     - 0.227
+     - 0.265
+     - 0.206
    * - fast
-     - 0.979
-     - 0.957
-     - 0.100
-     - 0.133
+     - 0.955
+     - 0.959
+     - 0.155
+     - 0.121
 
 The block is timed with 0.25 ns of setup and 0.05 ns of hold uncertainty on
 every clock and 5% early and late derates on cells and nets.
@@ -462,7 +469,7 @@ AXI4-Lite ports.
 ``axil_phase`` has the budget of the pixel stream, from 0.0 to 3.3 ns after
 the mean arrival of ``clk``. The gate and its five copies in the clock
 tree sampled it 0.5 to 0.7 ns ahead of that mean arrival at the slow corner
-in run p8. This figure has not been measured on run p9. The budget already
+in run p8. This figure has not been measured on run p11. The budget already
 leaves room for that insertion and for the wire from the pin to the gates.
 The gate's latch is open while ``clk`` is low, so ``axil_phase`` must be settled before each rising
 edge at the gate and must not change until after it.
@@ -518,7 +525,7 @@ edge. For an output, the chip may take the maximum before the next edge for
 its wire and its register's setup, and its register's hold must be met with
 the minimum. The numbers are those of the SDC of each mode and of the
 sign-off limits. The slack columns are the block's worst over the three
-corners in run p9.
+corners in run p11, measured on the views.
 
 .. list-table::
    :header-rows: 1
@@ -535,57 +542,57 @@ corners in run p9.
      - ``clk``, 8.333 ns
      - 0.0, 3.3
      - 0.0, 3.3
-     - 1.837
-     - 0.100
+     - 1.923
+     - 0.160
    * - ``m_ver_*``
      - func
      - ``clk``
      - 0.0, 3.8
      - 0.0, 3.8
-     - 1.359
-     - 0.133
+     - 0.699
+     - 0.121
    * - ``s_axil_*``, ``irq``
      - func
      - ``clk_axil``, 16.667 ns
      - 0.0, 8.3
      - 0.0, 8.3
-     - 1.218
-     - 0.157
+     - 1.365
+     - 0.155
    * - ``axil_phase``
      - func
      - ``clk``
      - 0.0, 3.3
      -
-     - 2.079
-     - 0.528
+     - 2.052
+     - 0.556
    * - ``phase_summed``
      - func
      - ``clk``
      -
      - 0.0, 3.8
-     - 2.400
-     - 0.553
+     - 1.572
+     - 0.544
    * - ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``
      - func
      - ``clk``
      - 0.0, 3.3
      - 0.0, 3.3
-     - 3.431
-     - 0.202
+     - 0.193
+     - 0.234
    * - every data port, ``axil_phase`` included
      - shift
      - ``clk``, 40 ns
      - 0.0, 20.0
      - 0.0, 20.0
-     - 12.629
-     - 0.100
+     - 13.318
+     - 0.081
    * - ``rst_n``, ``axil_rst_n``
      - both
      - none
      - at most 4.0 ns (func) or 20.0 ns (shift) from the pin inside the
-       block, no hold
+       block, and 40 ns to the outputs in shift, no hold
      -
-     - 1.745
+     - 1.806 (func), 6.667 (shift), 12.032 (shift, to the outputs)
      -
 
 ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
@@ -601,8 +608,8 @@ Scan
 
 Every flop, the reset synchronizers included, is a scan flop. The flops are
 stitched by location into eight chains from ``scan_in[i]`` to
-``scan_out[i]``, 1,649 or 1,650 flops each in run p9 and balanced within ten flops (Test
-in the specification). Each chain starts and ends on
+``scan_out[i]``, 1,649 or 1,650 flops each in run p11 and balanced within
+ten flops (Test in the specification). Each chain starts and ends on
 flops near the scan pins and ends in a buffer. No chain ends on a
 synchronizer's first stage. The SRAMs are outside the chains.
 
@@ -612,9 +619,9 @@ synchronizer's first stage. The SRAMs are outside the chains.
    * - chain
      - flops
    * - 0
-     - 1,649
+     - 1,650
    * - 1
-     - 1,649
+     - 1,650
    * - 2
      - 1,649
    * - 3
@@ -624,11 +631,11 @@ synchronizer's first stage. The SRAMs are outside the chains.
    * - 5
      - 1,649
    * - 6
-     - 1,649
+     - 1,650
    * - 7
      - 1,650
    * - total
-     - 13,194
+     - 13,197
 
 Shift runs at 25 MHz (40 ns) on ``clk`` with ``scan_en`` = 1 and
 ``test_mode`` = 1. Every clock gate is then open through its test enable, so
@@ -680,7 +687,7 @@ Power and IR drop
 Sign-off measures power in ``func`` at the typical corner on the virus
 workload of the top-level bench, at 120 MHz, and the static drop of each
 rail at that power from the five taps above. The figures are those of run
-p9.
+p11.
 
 .. list-table::
    :header-rows: 1
@@ -692,11 +699,11 @@ p9.
    * - mean current per rail
      - 71.6 mA
    * - static drop on ``VDD``
-     - 7.21 mV
+     - 7.00 mV
    * - static drop on ``VSS``
-     - 7.86 mV
+     - 7.51 mV
    * - worst drop against 1.2 V
-     - 0.65%, limit 1.6%
+     - 0.63%, limit 1.6%
 
 Drops of the levels add. A cell of the block sees the chip's drop from its
 supply to our taps plus our own drop from the taps to the cell, so our share
@@ -743,13 +750,13 @@ Not checked
   ran. Density rules were not checked, and the GDS has filler cells but no
   metal density fill.
 - The kit's antenna deck made strict, with a diode counted only where it
-  protects the gate (``make antenna-strict``), fails run p9's GDS with six
-  gates over the cumulative ratio of 200, the worst at 203.4. The sign-off
-  deck passes them.
+  protects the gate (``make antenna-strict``), passes run p11's GDS with no
+  gate over the cumulative ratio of 200. It is not part of sign-off, whose
+  own antenna deck also passes.
 - Current density is not judged by sign-off. Our own check (``make
   current-density``) compares the current of every grid segment from its IR
-  step with the technology LEF's DC limits and passed on run p9, at worst
-  82.8% of the limit on a ``VSS`` Metal1 rail beside tap 4. It reads the via
+  step with the technology LEF's DC limits and passed on run p11, at worst
+  90.2% of the limit on a ``VSS`` Metal1 rail beside tap 4. It reads the via
   limits as mA per cut, which implies about 8 to 11 mA/um2 on every cut
   layer. The chip's TopVia2 cuts at the taps are outside our check.
 - Sign-off times the block against its own budgets and does not judge

@@ -1,14 +1,15 @@
 Height-map comparator power notes
 =================================
 
-The block draws 85.87 mW on the virus workload at 120 MHz, at the typical
-corner (1.2 V, 25 C), in run p9. Run p9 is a full run from synthesis, with
-the layout of the flow at commit 08c6156 and one post-route ECO round
-(``ECO_ROUNDS=1``), judged by the sign-off configuration of commit 26bab88. Every figure below comes from that run
-unless it names another. Power is computed in
-mode ``func`` on the final netlist with its extracted parasitics, from the
-activity of the top-level testbench's virus run. Glitches are not counted,
-because that run simulates the netlist without cell delays.
+The block draws 85.95 mW on the virus workload at 120 MHz, at the typical
+corner (1.2 V, 25 C), in run p11. Run p11 is a full run from synthesis to
+GDS, with the layout of the flow at commit 04e9e1e and one post-route ECO
+round (``ECO_ROUNDS=1``), judged by the sign-off configuration of commit
+eceebd0. Every figure below comes from that run unless it names another.
+Power is computed in mode ``func`` on the final netlist with its extracted
+parasitics, from the activity of the top-level testbench's virus run.
+Glitches are not counted, because that run simulates the netlist without
+cell delays.
 
 Virus workload
 --------------
@@ -39,7 +40,8 @@ without a beat. A beat is taken on 68% of the cycles.
 
 The SRAM accesses below are the enable duty cycles that sign-off recorded
 for run p8, times the 36,168 cycles. They have not been recounted for run
-p9, whose virus run also takes 36,168 cycles.
+p11, whose virus run also takes 36,168 cycles. The power of each macro is
+that of run p11.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +57,7 @@ p9, whose virus run also takes 36,168 cycles.
      - 3
      - 18,432
      - 18,432
-     - 2.62
+     - 2.63
    * - phase store
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 3
@@ -93,9 +95,11 @@ Power by group
 
 The split below is sign-off's own, from the figures ``clock_power_mw``,
 ``sequential_power_mw``, ``macro_power_mw`` and ``combinational_power_mw``
-of run p9's report. The instance counts of the clock tree and of the
-combinational group are those of run p8 and have not been recounted for run
-p9. The flip-flop count of run p9 comes from its clock check. Filler cells draw no power and are not counted.
+of run p11's report. The instance counts come from the clock and sequential
+groups that sign-off lists in run p11, and the powers of their instances add
+up to the four figures. The flip-flop count agrees with the clock check of
+run p11. The combinational group includes 4,204 antenna diodes. Filler cells
+draw no power and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -104,27 +108,26 @@ p9. The flip-flop count of run p9 comes from its clock check. Filler cells draw 
      - instances
      - power (mW)
    * - clock tree (buffers and clock gates)
-     - 6,434 (run p8)
-     - 39.96
+     - 6,526
+     - 40.06
    * - flip-flops
-     - 13,194
-     - 33.18
+     - 13,197
+     - 33.13
    * - SRAMs
      - 11
-     - 8.63
+     - 8.64
    * - combinational
-     - 106,244 (run p8)
-     - 4.11
+     - 106,698
+     - 4.12
    * - total
      -
-     - 85.87
+     - 85.95
 
-In run p9 internal power is 69.18 mW, switching power 16.66 mW and leakage
+In run p11 internal power is 69.37 mW, switching power 16.54 mW and leakage
 0.030 mW, and leakage is included in each group above. The total agrees with
 the 85.9 mW that the IR solver reports for both rails. The clock tree and the
-clock pins of the flip-flops take most of the power. In run p8 the three
-accumulator banks took 7.87 mW of the 8.63 mW in SRAMs, and this share has
-not been recomputed for run p9.
+clock pins of the flip-flops take most of the power. The three accumulator
+banks take 7.88 mW of the 8.64 mW in SRAMs.
 
 Taps
 ----
@@ -162,7 +165,7 @@ Static drop
 
 The requirement is 24 mV (2% of 1.2 V) at 1.25 times the virus power. The
 static drop scales with current, so sign-off applies 19.2 mV (1.6%) at the
-virus power. Its ``ir`` check passed both rails in run p9.
+virus power. Its ``ir`` check passed both rails in run p11.
 
 .. list-table::
    :header-rows: 1
@@ -172,36 +175,37 @@ virus power. Its ``ir`` check passed both rails in run p9.
      - at 1.25 times
      - against 24 mV
    * - ``VDD``
-     - 7.21 mV (0.60%)
-     - 9.01 mV
+     - 7.00 mV (0.58%)
+     - 8.75 mV
      - met
    * - ``VSS``
-     - 7.86 mV (0.65%)
-     - 9.82 mV
+     - 7.51 mV (0.63%)
+     - 9.39 mV
      - met
 
-In run p9 both worst points lie near x = 3,075 to 3,097 um, about 450 um
-east of tap 2 and 440 um west of tap 3, where the path to the nearest tap
-is longest. Each sits on a cell of the clock tree, as reported by the
-``ir`` check of run p9:
+In run p11 both worst points lie near x = 3,066 to 3,074 um, about 460 to
+480 um east of tap 2 and 580 to 600 um west of tap 3, where the path to the
+nearest tap is longest. Each sits on a padding buffer (``sg13g2_buf_8``)
+that the clock tree places in front of a branch buffer to balance its feed,
+as reported by the ``ir`` check of run p11:
 
-- ``VDD``: 7.21 mV at (3074.84, 812.25) um, 160 um north of the tap row, on
-  the clock buffer ``clkbuf_3_5__f_clk_leaf_12_6``.
-- ``VSS``: 7.86 mV at (3096.72, 204.51) um, 448 um south of the tap row, on
-  the branch buffer ``clk_branch_85_cell``.
+- ``VDD``: 7.00 mV at (3066.2, 502.287) um, 150 um south of the tap row, on
+  ``clk_feed_pad_1_477_cell``.
+- ``VSS``: 7.51 mV at (3074.36, 786.542) um, 134 um north of the tap row, on
+  ``clk_feed_pad_3_596_cell``.
 
 In run p8 both worst points lay in the merge region among the padding
 stages in front of clock branch buffers. The local power density around the
-points of run p9 has not been computed.
+points of run p11 has not been computed.
 
 On run p6base the worst points lay in the east region instead. The drop
-maps below are those of run p9, drawn by ``make ir-maps`` from sign-off's
-voltage files with the taps marked (worst 7.21 mV on VDD at (3078.2, 812.7)
-um and 7.86 mV on VSS at (3096.7, 204.5) um, at the map's node spacing).
+maps below are those of run p11, drawn by ``make ir-maps`` from sign-off's
+voltage files with the taps marked (worst 7.00 mV on VDD at (3066.2, 502.3)
+um and 7.51 mV on VSS at (3074.4, 786.5) um).
 
-.. image:: ../runs/ir_vdd_p9.png
+.. image:: ../runs/ir_vdd_p11.png
 
-.. image:: ../runs/ir_vss_p9.png
+.. image:: ../runs/ir_vss_p11.png
 
 Hot spots
 ---------
@@ -233,22 +237,23 @@ judged by sign-off's ``ir`` check alone, at that database's virus power of
 
 They are not part of the grid, because the drop sits far inside its limit
 and the straps would take about a tenth of the Metal5 tracks in those
-regions. Run p9 is built on the grid without them.
+regions. Run p11 is built on the grid without them.
 
 Not covered
 -----------
 
 - Current density is not judged by sign-off. Its IR step writes the current
-  of every grid segment of each rail (largest segment current in run p9
-  12.2 mA on ``VDD`` and 8.72 mA on ``VSS``, whose locations have not been
-  restated for run p9),
-  and our own check (``make current-density``) compares them with the
-  technology LEF's DC limits. On run p9 it passed, with the worst segment
-  at 82.8% of its limit on a ``VSS`` Metal1 rail at (4709.590, 650.160) um,
-  beside tap 4. The check reads the via limits as mA per cut, since the
-  sign-off command's documentation (``signoff help closing``, section
-  Power) gives the LEF's units as mA per um or per cut. Per cut, the limits
-  imply about 8 to 11 mA/um2 on every cut layer.
+  of every grid segment of each rail, and our own check (``make
+  current-density``) compares them with the technology LEF's DC limits. In
+  run p11 the largest segment currents are 12.5 mA on ``VDD`` and 8.72 mA on
+  ``VSS``. Each lies on its rail's TopMetal1 strap at tap 0, the ``VDD`` one
+  just north of the tap row and the ``VSS`` one just south of it. On run
+  p11 the check passed, with the worst segment at 90.2% of its limit on a
+  ``VSS`` Metal1 rail at (4708.812, 672.840) um, beside tap 4. The check
+  reads the via limits as mA per cut, since the sign-off command's
+  documentation (``signoff help closing``, section Power) gives the LEF's
+  units as mA per um or per cut. Per cut, the limits imply about 8 to 11
+  mA/um2 on every cut layer.
 - SRAM power rests on the kit's Liberty views: an energy per clock edge for
   each state of the enables, with no dependence on slew or load, and a
   leakage figure. The kit ships these views at the typical, slow and fast

@@ -176,7 +176,15 @@ slow corner. The view was written from ``shift.sdc`` alone, while sign-off's
 output's budget from its reference pin, which the view's numbers count from
 the ``clk`` port. The views now read both files, and each output of such a
 bound gets a bound of its own, lowered by the arrival its budget lost. The
-check then found all 308 ports at the project's slacks.
+check then found all 308 ports at the project's slacks. ``make
+views-figures`` reported the reset pin's 6.667 ns as the shift ports' setup
+slack at the slow corner, so the reset pins are now reported apart (13.318 ns
+for the data ports).
+
+Each timing model is within 84.5 ps of the whole block at the slow corner
+(57.4 typical, 32.3 fast), inside the check's limit, on the early output
+times of ``s_pix_tready`` and ``phase_summed``. On p9 the models were within
+1.2 ps. The cause of the wider spread was not looked into.
 
 Not done or unmet
 -----------------
