@@ -199,5 +199,7 @@ Not done or unmet
   ``A_DIN[27]``.
 - ``drc`` still leaves out the kit's extra decks, and the GDS has no metal
   density fill.
+- The timing models differ from the whole block by up to 84.5 ps, against
+  1.2 ps on p9, inside the check's limit. The cause was not looked into.
 - Run p10c's routed round was not taken to GDS or sign-off, and its stage
   times were not recorded.
