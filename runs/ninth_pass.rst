@@ -184,7 +184,10 @@ for the data ports).
 Each timing model is within 84.5 ps of the whole block at the slow corner
 (57.4 typical, 32.3 fast), inside the check's limit, on the early output
 times of ``s_pix_tready`` and ``phase_summed``. On p9 the models were within
-1.2 ps. The cause of the wider spread was not looked into.
+1.2 ps. At ``s_pix_tready`` the block's earliest output change is 3.262 ns
+after the clock and the model's 3.346 ns, so the model is optimistic for the
+chip's hold there, but both lie far above the budget's 0.0 ns. The cause of
+the wider spread was not looked into.
 
 Not done or unmet
 -----------------
